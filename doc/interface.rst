@@ -135,7 +135,7 @@ A slice counts how often each key occurs in a stream. Equal keys inside one vect
 
 A resident key is never evicted before the drain, so within one stream a key is either in its table entry or in one or more spill words, never both. The n of a spill word is the count of one update. It lies between 1 and 16, because an update carries the count of one run of equal keys in a vector plus at most the count carried over from the vector before. The consumer adds up every spill word of a key.
 
-Updates of one entry in back-to-back cycles never stall, and each sees the result of the one before. When a count saturates, the slice's bit in the SATURATED register is set and the count stays at 2^31 - 1.
+Updates of one entry in back-to-back cycles never stall, and each sees the result of the one before. When the sum of an update would exceed 2^31 - 1, the count is set to 2^31 - 1 and the slice's bit in the SATURATED register is set. An update that reaches 2^31 - 1 exactly does not set it.
 
 Throughput
 ----------
