@@ -1,0 +1,233 @@
+# Pointer-UCU implementation: synthesis and layout of the slice and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS
+
+BUILD := build/flow
+
+.PHONY: all ci synth slice-synth top-synth slice-place top-place slice-views slice-check top-check \
+        check-selftest versions clean FORCE
+
+all: slice-place top-place
+
+# Kit views, all three threshold flavours
+VT_TAGS := R L SL
+LIB_FAMILIES := AO INVBUF OA SIMPLE SEQ
+corner_libs = $(foreach vt,$(VT_TAGS),$(foreach family,$(LIB_FAMILIES),\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)VT_$(1)_nldm_2*.lib*)))
+
+export LIBS_SLOW := $(call corner_libs,SS)
+export LIBS_TYPICAL := $(call corner_libs,TT)
+export LIBS_FAST := $(call corner_libs,FF)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Weakest sizes (congestion), scan flops (placed by the scan step) and
+# DFFHQx4, which has no scan twin
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# Macro views: run-time copies of the kit's files
+MACROS := fakeregfile_128x64 fakeram_256x64
+MACRO_DIR := $(BUILD)/macros
+export MACRO_LEFS := $(MACROS:%=$(MACRO_DIR)/%.lef)
+export MACRO_LIBS := $(MACROS:%=$(MACRO_DIR)/%.lib)
+
+$(MACRO_DIR)/%.lef: $(PLATFORM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MACRO_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sources and constraints of each level. BANKS=N builds the package with N
+# banks in place of its default, for sizing trials.
+ifeq ($(BANKS),)
+PACKAGE := rtl/ucu_pkg.sv
+else
+PACKAGE := $(BUILD)/banks$(BANKS)/ucu_pkg.sv
+$(PACKAGE): rtl/ucu_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(parameter int BANKS = )[0-9]+;/\1$(BANKS);/' $< > $@
+	grep -q 'parameter int BANKS = $(BANKS);' $@
+endif
+RTL_COMMON = $(PACKAGE) $(sort $(wildcard rtl/common/*.sv))
+RTL_ucu_slice = $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+RTL_ucu = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+
+# The layout flow reads each level's constraints without a mode file, so
+# scan_en stays free. They source the sign-off helper for their port budgets.
+sdc_for = constraints/$(1).sdc
+export SDC_HELPER_DIR := /opt/signoff
+
+# The top reads the slice as a hardened block: its abstract and its timing
+# views, or a black box with SLICE_VIEW=box
+SLICE_VIEW ?= liberty
+SLICE_VIEWS := $(BUILD)/ucu_slice/views
+SLICE_LEF := $(SLICE_VIEWS)/ucu_slice.lef
+SLICE_LIB_SLOW := $(SLICE_VIEWS)/ucu_slice_slow.lib
+ifeq ($(SLICE_VIEW),box)
+synth_inputs_ucu := rtl/slice/ucu_slice.sv
+synth_boxes_ucu := ucu_slice
+synth_libs_ucu :=
+else
+synth_inputs_ucu := $(SLICE_LIB_SLOW)
+synth_boxes_ucu :=
+synth_libs_ucu := $(SLICE_LIB_SLOW)
+endif
+block_lefs_ucu := $(SLICE_LEF)
+block_libs_ucu := $(SLICE_LIB_SLOW)
+
+# Content stamps: a stage runs again when the md5 sums of its inputs, or
+# its settings, differ from those of its last run, whatever the file dates
+define write_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(sort $(filter-out FORCE,$^)); echo 'settings: $(strip $(STAMP_SETTINGS))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Synthesis
+define synth_level
+$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(LIBS_SLOW) $(synth_boxes_$(1)) $(SYNTH_DEFINES)
+$(BUILD)/$(1)/1_synth.stamp: $(RTL_$(1)) $(synth_inputs_$(1)) $(SYNTH_SCRIPT) $(call sdc_for,$(1)) $(MACRO_LIBS) $(TECH_LEF) FORCE
+	$$(write_stamp)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	SYNTH_TOP=$(1) SYNTH_RTL="$(RTL_$(1)) $(synth_inputs_$(1):%.lib=)" \
+	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(synth_libs_$(1))" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_SDC=$(call sdc_for,$(1)) \
+	SYNTH_BLACKBOXES="$(synth_boxes_$(1))" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REPORTS=$(BUILD)/$(1)/reports/synth SYNTH_NETLIST=$$@ \
+	$$(call synth_run,$(BUILD)/$(1)/logs/1_synth.log)
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/$(1)/reports/synth/results.txt
+	@cat $(BUILD)/$(1)/reports/synth/vt_mix.txt
+endef
+
+$(foreach level,ucu_slice ucu,$(eval $(call synth_level,$(level))))
+
+# Layout stages, each with its own script, database and DEF
+STAGES := 2_1_floorplan 2_2_pdn 2_3_taps 2_4_scan 3_1_global_place 3_2_detail_place
+input_2_1_floorplan := 1_synth.v
+input_2_2_pdn := 2_1_floorplan.odb
+input_2_3_taps := 2_2_pdn.odb
+input_2_4_scan := 2_3_taps.odb
+input_3_1_global_place := 2_4_scan.odb
+input_3_2_detail_place := 3_1_global_place.odb
+script_2_1_floorplan := flow/floorplan.tcl
+script_2_2_pdn := flow/pdn.tcl
+script_2_3_taps := flow/taps.tcl
+script_2_4_scan := flow/scan.tcl
+script_3_1_global_place := flow/global_place.tcl
+script_3_2_detail_place := flow/detail_place.tcl
+
+# layout_env LEVEL,STAGE,INPUT
+layout_env = DESIGN_NAME=$(1) STAGE=$(2) INPUT=$(3) FLOW_DIR=flow LEVEL_CFG=flow/$(1).cfg.tcl \
+  RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_for,$(1)) \
+  BLOCK_LEFS="$(block_lefs_$(1))" BLOCK_LIBS_SLOW="$(block_libs_$(1))"
+
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(DONT_USE_CELLS)
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(input_$(2)) $(script_$(2)) flow/load.tcl flow/$(1).cfg.tcl \
+  $(call sdc_for,$(1)) $(MACRO_LEFS) $(MACRO_LIBS) $(block_lefs_$(1)) $(block_libs_$(1)) FORCE
+	$$(write_stamp)
+
+$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(call layout_env,$(1),$(2),$(BUILD)/$(1)/$(input_$(2))) \
+	$$(call layout_run,$(script_$(2)),$(BUILD)/$(1)/logs/$(2).log)
+endef
+
+$(foreach level,ucu_slice ucu,$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+
+# Floorplan check on a stage's DEF
+floorplan_check = python3 checks/floorplan_check.py --def $(1) --cfg flow/$(2).cfg.tcl \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(block_lefs_$(2))
+
+# Pictures, drawn from the DEF by the open tools
+define picture
+$(BUILD)/$(1)/images/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	DEF_FILE=$$< IMAGE_FILE=$$@ BLOCK_LEFS="$(block_lefs_$(1))" \
+	$$(call picture_run,flow/picture.tcl,$(BUILD)/$(1)/logs/picture_$$*.log)
+	@test -s $$@
+endef
+
+$(foreach level,ucu_slice ucu,$(eval $(call picture,$(level))))
+
+# Views of the placed slice for the top: an abstract, and a timing model
+# per corner, each written in a session of its own from constraints
+# without driving cells
+SLICE_VIEW_SOURCE ?= 3_2_detail_place
+$(SLICE_VIEWS)/ucu_slice_views.sdc: $(call sdc_for,ucu_slice) FORCE
+	@mkdir -p $(@D)
+	@grep -v 'set_driving_cell' $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SLICE_VIEWS)/views.stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST)
+$(SLICE_VIEWS)/views.stamp: $(BUILD)/ucu_slice/$(SLICE_VIEW_SOURCE).odb $(SLICE_VIEWS)/ucu_slice_views.sdc \
+  flow/abstract.tcl flow/timing_model.tcl flow/load.tcl flow/ucu_slice.cfg.tcl $(MACRO_LIBS) FORCE
+	$(write_stamp)
+
+$(SLICE_LEF): $(SLICE_VIEWS)/views.stamp
+	@mkdir -p $(BUILD)/ucu_slice/logs
+	$(call layout_env,ucu_slice,views,$(BUILD)/ucu_slice/$(SLICE_VIEW_SOURCE).odb) VIEW_FILE=$@ \
+	$(call layout_run,flow/abstract.tcl,$(BUILD)/ucu_slice/logs/abstract.log)
+
+$(SLICE_VIEWS)/ucu_slice_%.lib: $(SLICE_VIEWS)/views.stamp
+	@mkdir -p $(BUILD)/ucu_slice/logs
+	$(call layout_env,ucu_slice,views,$(BUILD)/ucu_slice/$(SLICE_VIEW_SOURCE).odb) \
+	VIEW_FILE=$@ VIEW_CORNER=$* SDC_FILE=$(SLICE_VIEWS)/ucu_slice_views.sdc \
+	$(call layout_run,flow/timing_model.tcl,$(BUILD)/ucu_slice/logs/timing_model_$*.log)
+
+# Short names
+slice-synth: $(BUILD)/ucu_slice/1_synth.v
+top-synth: $(BUILD)/ucu/1_synth.v
+synth: slice-synth top-synth
+
+short_name = $(word 3,$(subst _, ,$(1)))
+$(foreach stage,$(STAGES),$(eval .PHONY: slice-$(call short_name,$(stage)) top-$(call short_name,$(stage))))
+$(foreach stage,$(STAGES),$(eval slice-$(call short_name,$(stage)): $(BUILD)/ucu_slice/$(stage).odb))
+$(foreach stage,$(STAGES),$(eval top-$(call short_name,$(stage)): $(BUILD)/ucu/$(stage).odb))
+
+slice-place: $(BUILD)/ucu_slice/3_2_detail_place.odb $(BUILD)/ucu_slice/images/3_2_detail_place.png
+	$(call floorplan_check,$(BUILD)/ucu_slice/3_2_detail_place.def,ucu_slice)
+top-place: $(BUILD)/ucu/3_2_detail_place.odb $(BUILD)/ucu/images/3_2_detail_place.png
+	$(call floorplan_check,$(BUILD)/ucu/3_2_detail_place.def,ucu)
+
+slice-views: $(SLICE_LEF) $(SLICE_VIEWS)/ucu_slice_slow.lib $(SLICE_VIEWS)/ucu_slice_typical.lib \
+  $(SLICE_VIEWS)/ucu_slice_fast.lib
+
+slice-check: $(BUILD)/ucu_slice/2_1_floorplan.def
+	$(call floorplan_check,$<,ucu_slice)
+top-check: $(BUILD)/ucu/2_1_floorplan.def
+	$(call floorplan_check,$<,ucu)
+
+# The check must reject a floorplan with one bank turned
+check-selftest: $(BUILD)/ucu_slice/2_1_floorplan.def
+	@mkdir -p $(BUILD)/selftest
+	awk '!done && /fakeregfile_128x64/ && / FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' $< \
+	  > $(BUILD)/selftest/turned.def
+	if $(call floorplan_check,$(BUILD)/selftest/turned.def,ucu_slice) > $(BUILD)/selftest/turned.txt; then \
+	  echo "floorplan check passed a turned bank"; false; fi
+	grep 'MISS  pair .* turned MY / R0' $(BUILD)/selftest/turned.txt
+	@echo "floorplan check rejected the turned bank, as it must"
+
+# Continuous integration: both levels through placement, with their
+# floorplan checks, and the check's own test on a turned bank
+ci: all check-selftest
+
+versions:
+	@$(tool_versions)
+
+clean:
+	rm -rf $(BUILD)

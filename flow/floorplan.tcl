@@ -1,0 +1,216 @@
+# Floorplan: outline, rows, tracks, macros and pins
+source $::env(FLOW_DIR)/load.tcl
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc first_index {name} {
+  if {[regexp {(\d+)} $name -> index]} {
+    return [scan $index %d]
+  }
+  return 0
+}
+
+# Cell and macro area of the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set placed_area [expr {$cell_area + $macro_area}]
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+lassign $macro_halo halo_x halo_y
+
+proc grid_up {value} {
+  global outline_grid
+  return [expr {ceil($value / $outline_grid - 1e-6) * $outline_grid}]
+}
+
+if {$level_kind eq "slice"} {
+  # Banks in index order, paired west to east
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_macro} {
+      lappend banks [list [first_index [$inst getName]] [$inst getName] $inst]
+    }
+  }
+  set banks [lsort -integer -index 0 [lsort -dictionary -index 1 $banks]]
+  set bank_count [llength $banks]
+  set bank_master [[lindex $banks 0 2] getMaster]
+  set bank_width [um [$bank_master getWidth]]
+  set pair_width [expr {2 * $bank_width + $bank_channel}]
+  set groups [expr {($bank_count + 1) / 2}]
+  set row_width [expr {($bank_count / 2) * $pair_width + ($bank_count % 2) * $bank_width}]
+
+  # Core height and width from the area at the target utilization, such
+  # that the unit's die keeps its aspect
+  set needed [expr {$placed_area / $core_utilization}]
+  set slope [expr {double($unit_aspect) / $unit_slices}]
+  set offset [expr {($unit_aspect * ($margin_bottom + $margin_top + $unit_north_strip) \
+    - ($unit_slices - 1) * $unit_channel - 2 * $unit_edge) / $unit_slices - $margin_left - $margin_right}]
+  set core_height [grid_up [expr {(-$offset + sqrt($offset * $offset + 4 * $slope * $needed)) / (2 * $slope)}]]
+  set core_width [grid_up [expr {$slope * $core_height + $offset}]]
+  if {$core_width < $row_width + 2} {
+    puts "floorplan: the bank row needs [format %.2f $row_width] um, so the slice grows"
+    set core_width [grid_up [expr {$row_width + 2}]]
+  }
+} else {
+  # Slices in a row from west to east by index, with the strip above them
+  proc place_up {value} {
+    global place_grid
+    return [expr {ceil($value / $place_grid - 1e-6) * $place_grid}]
+  }
+  set slices {}
+  set rams {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq $slice_macro} {
+      lappend slices [list [first_index [$inst getName]] [$inst getName] $inst]
+    } elseif {$master_name eq $spill_macro} {
+      lappend rams [list [first_index [$inst getName]] [$inst getName] $inst]
+    }
+  }
+  set slices [lsort -integer -index 0 [lsort -dictionary -index 1 $slices]]
+  set rams [lsort -integer -index 0 [lsort -dictionary -index 1 $rams]]
+  set slice_master [[lindex $slices 0 2] getMaster]
+  set slice_width [um [$slice_master getWidth]]
+  set slice_height [um [$slice_master getHeight]]
+  set slice_step [place_up [expr {$slice_width + $unit_channel}]]
+  set first_x [place_up $unit_edge]
+  set die_width [place_up [expr {$first_x + ([llength $slices] - 1) * $slice_step + $slice_width + $unit_edge}]]
+  set die_height [expr {$slice_height + $unit_north_strip}]
+  set core_width [expr {$die_width - $margin_left - $margin_right}]
+  set core_height [expr {$die_height - $margin_bottom - $margin_top}]
+}
+
+set die_width [expr {$margin_left + $core_width + $margin_right}]
+set die_height [expr {$margin_bottom + $core_height + $margin_top}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_left $margin_bottom [expr {$margin_left + $core_width}] [expr {$margin_bottom + $core_height}]] \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Macros
+if {$level_kind eq "slice"} {
+  # Pairs spread evenly along the south edge; the west bank of each pair is
+  # mirrored so that its pins face those of its partner
+  set gap [expr {($core_width - $row_width) / $groups}]
+  set x [expr {$margin_left + $gap / 2}]
+  set y $margin_bottom
+  set position 0
+  foreach bank $banks {
+    lassign $bank index name inst
+    if {$position % 2 == 0 && $position + 1 < $bank_count} {
+      place_macro -macro_name $name -location [list $x $y] -orientation MY
+      set x [expr {$x + $bank_width + $bank_channel}]
+    } else {
+      place_macro -macro_name $name -location [list $x $y] -orientation R0
+      set x [expr {$x + $bank_width + $gap}]
+    }
+    $inst setPlacementStatus FIRM
+    incr position
+  }
+}
+
+if {$level_kind eq "top"} {
+  set x $first_x
+  foreach slice $slices {
+    lassign $slice index name inst
+    place_macro -macro_name $name -location [list $x 0] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $slice_step}]
+  }
+
+  # Each spill SRAM stands above the east end of its slice, clear of the
+  # slice's pins, with its pin edge facing the strip's logic to the west
+  set ram_top [um [[$block getCoreArea] yMax]]
+  foreach ram $rams slice $slices {
+    lassign $ram index name inst
+    set ram_width [um [[$inst getMaster] getWidth]]
+    set ram_height [um [[$inst getMaster] getHeight]]
+    set slice_box [[lindex $slice 2] getBBox]
+    set x [expr {[um [$slice_box xMax]] - $ram_width - $halo_x}]
+    place_macro -macro_name $name -location [list $x [expr {$ram_top - $ram_height}]] -orientation R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Pins
+set clock_x [expr {$die_width / 2}]
+place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list $clock_x $die_height] -force_to_die_boundary
+
+# Each pattern takes the pins that no earlier one took. The span of a side
+# is the whole edge, the part of the edge above a slice, the centre channel,
+# or, on the west and east, the strip, which revision B keeps.
+proc span {edge kind match} {
+  global die_width die_height slices level_kind slice_height
+  if {$kind eq "slice"} {
+    set box [[lindex $slices [lindex $match 1] 2] getBBox]
+    return "[um [$box xMin]]-[um [$box xMax]]"
+  }
+  if {$kind eq "centre"} {
+    return "[expr {$die_width / 2 - 10}]-[expr {$die_width / 2 + 10}]"
+  }
+  if {$kind eq "centre_channel"} {
+    set middle [expr {[llength $slices] / 2}]
+    set west [[lindex $slices [expr {$middle - 1}] 2] getBBox]
+    set east [[lindex $slices $middle 2] getBBox]
+    return "[expr {[um [$west xMax]] + 0.5}]-[expr {[um [$east xMin]] - 0.5}]"
+  }
+  if {$level_kind eq "top" && $edge in {left right}} {
+    return "[expr {$slice_height + 1}]-[expr {$die_height - 1}]"
+  }
+  if {$level_kind eq "top" && $edge eq "top"} {
+    return "2-[expr {$die_width - 2}]"
+  }
+  return "*"
+}
+
+set taken [list $clock_port]
+set groups [dict create]
+foreach side $pin_sides {
+  lassign $side pattern edge kind
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $taken} {
+      continue
+    }
+    set match [regexp -inline $pattern $name]
+    if {![llength $match]} {
+      continue
+    }
+    lappend taken $name
+    dict lappend groups "$edge:[span $edge $kind $match]" $name
+  }
+}
+dict for {region names} $groups {
+  set_io_pin_constraint -pin_names $names -region $region
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+
+# Report
+set report [open $results/reports/floorplan.txt w]
+puts $report [format "die %.3f x %.3f um" $die_width $die_height]
+puts $report [format "core %.3f x %.3f um" $core_width $core_height]
+puts $report [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts $report [format "utilization %.1f%%" [expr {100 * $placed_area / ($core_width * $core_height)}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $report [format "%s %s %.3f %.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+  }
+}
+close $report
+puts [read [open $results/reports/floorplan.txt]]
+
+save_stage

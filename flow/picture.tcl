@@ -1,0 +1,10 @@
+# Picture of a stage's DEF: cells, macros and pins, without the supply grid
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE_FILE)

@@ -1,0 +1,63 @@
+# Top layout settings (lengths in um)
+
+# Outline: four slices in a row along the south, the top's logic and the
+# spill SRAMs in a strip along the north
+set level_kind top
+# The slices fill most of the core, so its utilization counts them in
+set core_utilization 0.70
+set max_utilization 0.80
+set core_margin {0 1.08 1.08 1.08}
+set outline_grid 1.08
+set place_grid 0.432
+set unit_slices 4
+set unit_aspect 4.0
+set unit_channel 10.0
+set max_channel 12.0
+set unit_edge 5.0
+set unit_north_strip 45.0
+set max_slice_lift 0.5
+
+# Revision B moves the south edge north by this much; pins on the west and
+# east edges stay above it
+set revision_b_cut 11.0
+
+# Blocks and macros
+set slice_macro ucu_slice
+set spill_macro fakeram_256x64
+set macro_halo {1.08 1.08}
+
+# Pins and layers
+set clock_pin_layer M5
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_sides {
+  {^key([0-9])_ top slice}
+  {^res_ left}
+  {^spill_ bottom centre_channel}
+  {^rst_n$ top centre}
+  {^(h|scan_|test_mode) right}
+}
+set clock_port clk
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Power grid
+set grid_pin_layer M9
+set grid_top_layer M9
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 25
+
+# Scan: the slices' chains pass through the top; the top's own flops form
+# one chain a clock, and no chain ends on a synchronizer's first stage
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_clocks {{8 clk} {9 hclk}}
+set scan_band 2.16
+set sync_first_stage {_sync\.meta}
+
+# Placement
+set place_density 0.55
