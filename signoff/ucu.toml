@@ -1,0 +1,79 @@
+# Pointer-UCU unit top level, revision A outline
+include = "signoff/ucu.limits.toml"
+design = "designs/ucu.json"
+
+[files]
+synth = "build/flow/ucu/1_synth.v"
+def = "build/flow/ucu/6_final.def"
+gds = "build/flow/ucu/6_final.gds"
+
+# Slices, hardened on their own
+[[macro]]
+name = "ucu_slice"
+lef = "build/flow/ucu_slice/views/ucu_slice.lef"
+gds = "build/flow/ucu_slice/6_final.gds"
+lib = { slow = "build/flow/ucu_slice/views/ucu_slice_slow.lib", typical = "build/flow/ucu_slice/views/ucu_slice_typical.lib", fast = "build/flow/ucu_slice/views/ucu_slice_fast.lib" }
+
+# Bank tables inside the slices
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# Spill buffer
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ucu_func.sdc", "constraints/ucu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ucu_shift.sdc", "constraints/ucu.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, so the RTL ties the top's own scan_out bits low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin asserts asynchronously at the first two stages of its synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+reason = "the fabric reset is synchronous to hclk and reaches the core domain through a two-flop synchronizer, to hold the handshake idle"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "four-phase request from the register port into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stats.acknowledge"]
+reason = "four-phase acknowledge from the core domain back to the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_write", "u_regs.request_index", "u_regs.request_command"]
+reason = "request payload, loaded as the request rises and held until the acknowledge is seen, read only on the synchronized rising request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stats.snapshot"]
+reason = "snapshot of a counter, loaded before the acknowledge rises and held until the next request, read only on the synchronized acknowledge"
+
+# Status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stats.core_ready"]
+reason = "tables cleared in every slice, a register of the core domain, seen by the register port through a two-flop synchronizer"
