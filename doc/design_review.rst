@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 32-bit run-head compares, masked lanes holding 0xFFFFFFFF joined a run of real 0xFFFFFFFF keys (mask 0x0F counted 8, not 4), and an all-masked last vector took over a held run.
+     - serious
+     - Run heads and the merge compare all 33 bits, and runs whose top bit is set are dropped.
+     - ``masked``
+   * - R2
+     - Spill words of four slices and two streams could not be told apart once interleaved.
+     - serious
+     - ``spill_slice`` and ``spill_last`` travel with the data, and an end marker follows every stream's spill words.
+     - ``spill``
+   * - R3
+     - A four-entry spill queue with three updates in flight could overflow, because the registered hold was decided a cycle early.
+     - serious
+     - Five entries a bank, and a room check that counts every update in flight as a spill, folded into the registered hold.
+     - ``spill`` (every bank spilling with ``spill_ready`` low), ``workload`` (throughput with empty queues), RTL assertion on queue overflow
+   * - R4
+     - A toggle handshake replayed or invented a transfer when one clock domain was reset alone.
+     - serious
+     - Four-phase level handshake that acts only on a rising request. A reset drives request and acknowledge to their idle level, both halves are held idle while either domain is in reset, and core accesses get ERROR while the core is in reset or clearing.
+     - ``reset_fabric``, ``reset_core``, ``reset_both``
+   * - R5
+     - An empty last vector had no router pass, so the drain never started and the port stayed not ready; an empty stream produced no ``res_last``.
+     - serious
+     - A vector with no real key takes one router cycle as its final pass, and every drain ends with a ``res_last`` beat.
+     - ``masked``
+   * - R6
+     - A synchronizer on ``hresetn`` dropped the first AHB transfer after reset.
+     - serious
+     - ``hresetn`` is the fabric domain's synchronous reset, used directly and timed as an AHB input.
+     - ``reset_fabric``
+   * - R7
+     - The top's 2.0% share of the IR-drop limit could not be met with one feed point a bump.
+     - serious
+     - Shares of 2.5% for the top and 0.5% for the slice, and each bump modelled as a 16 um pad on the M9 straps over the bank rows.
+     - Sign-off ``ir`` at both levels and both outlines (not yet run)
+   * - R8
+     - A stream of one key held its run in every vector, so latency grew without bound.
+     - serious
+     - A run that already carries a count is never held again.
+     - ``same_entry`` (long single-key stream), RTL latency assertion
+   * - R9
+     - The 14 um bank-pair channel could not hold two spill queues besides the T0 and T1 logic.
+     - serious
+     - The spill queues sit north of the bank row beside the crossbar.
+     - First slice placement (``runs/``)
+   * - R10
+     - Nine or ten banks no longer fit the 137 um slice.
+     - serious
+     - The bank row and outline are derived again for the chosen ``BANKS``.
+     - Trial synthesis record (``runs/``)
+   * - R11
+     - Counters in the ``hclk`` domain could not count an event in every core cycle.
+     - minor
+     - Counters count in ``clk`` and are read through a snapshot handshake.
+     - ``ahb``
+   * - R12
+     - With ``scan_en`` held at 1 the flow timed no shift path through the clock gates.
+     - minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and the sign-off modes hold them.
+     - Sign-off ``slack`` in mode ``shift`` (not yet run)
+   * - R13
+     - ``test_mode`` was free in ``func``, so the raw resets reached the registers in the crossing analysis.
+     - minor
+     - ``test_mode`` is 0 by case analysis in ``func``.
+     - Sign-off ``crossings`` (not yet run)
+   * - R14
+     - The top's staging buffer took two vectors while its slice cleared its tables.
+     - minor
+     - The staging buffer's ready follows the slice's state.
+     - ``reset_core``
+   * - R15
+     - The hold also stopped the slice's input skid buffer, which was meant to absorb the cycle in flight.
+     - minor
+     - The hold stops cycles 3 to 9 only.
+     - ``contention``
+   * - R16
+     - The drain's clear relied on the bank's read-during-write behaviour.
+     - minor
+     - The clear is written one cycle after the read.
+     - ``drain_backpressure``, ``random`` (the bank model returns X on read-during-write)
+   * - R17
+     - A consumer that holds ``spill_ready`` low until ``res_last`` deadlocks.
+     - minor
+     - The specification forbids that dependency.
+     - ``spill``
+   * - R18
+     - A plain register as a wire stage lengthens the ready loop.
+     - minor
+     - A wire stage is a full skid stage.
+     - ``workload`` (throughput)
+   * - R19
+     - The rule that no valid output is asserted while the tables are cleared contradicted the drain.
+     - minor
+     - The rule applies to the clear after reset.
+     - ``reset_core``
+   * - R20
+     - The pass count included a run that the merge then held, costing a cycle.
+     - minor
+     - The merge takes a held run out of the bank counts.
+     - ``contention``, ``workload``
+   * - S1
+     - With ``spill_ready`` low, a word of stream 1 waits in a bank queue while the drain finishes and stream 2 starts. Stream 2's spill in another bank then leaves either before stream 1's end marker or after it, and is counted in the wrong stream.
+     - serious
+     - After a last vector the slice accepts nothing until its drain has finished and its end marker has left the slice behind every bank queue.
+     - ``spill`` (next stream started while the previous stream's spills wait)
+   * - S2
+     - Port budgets counted from a port clock without latency leave about 21 ps for clock-to-output on ``res_*``. Given the unit's own latency instead, setup closes but a port register clocked early changes its output before the neighbour, whose tree is balanced to 600 ps, has sampled it.
+     - serious
+     - Budgets count from the mean clock arrival at the unit's own registers, and output hold is checked against that arrival, so an early port register gets hold repair. A virtual clock at 600 ps would have given the outputs more time than the limits allow. The chip's tree must clock the unit's port early by its mean insertion delay, which the integration notes ask for and the Liberty views state.
+     - Sign-off ``slack`` and ``clocks`` (port registers within 5% of the mean), flat timing (not yet run)
+   * - S3
+     - ``rst_n`` asserting asynchronously at a synchronizer drives registers with synchronous resets in the middle of a clock cycle, which can make ``hreadyout`` or a clock-gate enable metastable. Asserting through two flops instead let a cleared acknowledge toggle arrive before the reset.
+     - serious
+     - Each asynchronously cleared synchronizer is followed by two plain flops, so the reset asserts on clock edges too. The handshake is four-phase and acts only on a rising request, so a reset, which drives both lines to their idle level, can end a transfer early but never create one.
+     - ``reset_core``, ``reset_both``, sign-off ``crossings`` (not yet run)

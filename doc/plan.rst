@@ -1,0 +1,196 @@
+Pointer-UCU design plan
+=======================
+
+Pointer-UCU counts the distinct 32-bit keys in four independent vector streams. It is built as four copies of one hardened slice (``ucu_slice``) in a row along the south edge, and a top level (``ucu``) that holds input staging, the spill buffer, the drain arbiter and the AHB-Lite register port in a strip along the north. The process is ASAP7. The core clock ``clk`` runs at 850 MHz (1.176 ns) at the slow corner (SS, 0.63 V, 100 C), and every delay below is at that corner unless it says otherwise. What the ports and registers do is specified in the interface document (Pointer-UCU interface). This plan covers how it is built.
+
+Both outline revisions use one netlist. Revision B moves the die's south edge, and every slice's south edge, north by the strip that takes a slice from 50% to 56% utilization.
+
+Slice pipeline
+--------------
+
+Each lane travels as a 33-bit value whose top bit is set when the lane is masked, so masked lanes sort after every real key and never compare equal to one. The pipeline has one register stage a cycle. Cycle 1 is the top's staging buffer, so the slice's own stages start at cycle 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - Staging (top)
+     - Two-entry skid buffer under the slice's north pins, so ``key{s}_ready`` comes from a register
+   * - 2
+     - Slice input
+     - Two-entry skid buffer at the slice's north edge
+   * - 3 to 8
+     - Sort
+     - One level of the odd-even merge network a stage
+   * - 9
+     - Run heads, hash
+     - Seven adjacent 33-bit compares, each lane's bank and index
+   * - 10
+     - Compaction
+     - Prefix sum of the head flags, run lengths, keys counted for each bank
+   * - 11
+     - Merge
+     - Carry register
+   * - 12
+     - Router
+     - Lowest slot for each bank, registered hold and room check
+   * - 13
+     - Crossbar
+     - One register a bank, placed at the bank
+   * - 14
+     - T0
+     - Table read, same-index flag
+   * - 15
+     - T1
+     - Forward, compare, add, table write at the end of the cycle
+
+The latency from the slice's key port to the table write is 13 cycles, and 14 for a run whose count was carried, against the limit of 18. An assertion in the slice holds every update to that limit. The sort first had two levels a stage, but trial synthesis left only 7 ps of the 1.176 ns period in that form, so each level got a stage of its own. The three extra cycles stay well inside the limit.
+
+Sort network
+~~~~~~~~~~~~
+
+The keys are sorted by Batcher's odd-even merge network for eight inputs, which has 19 compare-exchange units in six levels. A unit compares two 33-bit values and swaps them, so a level is a 33-bit magnitude compare and a 2:1 mux. One level a stage leaves room for placement and the clock tree, where two levels a stage did not.
+
+Run heads, hash and compaction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane i of the sorted vector starts a run when it differs from lane i-1 in any of the 33 bits. In the same cycle each lane's bank and index are hashed (the fold in the interface document), and the heads of real runs are counted for each bank. Compaction uses a prefix sum over the head flags to put each run's first key and its length in slot order, and drops runs whose top bit is set.
+
+Merge and carry
+~~~~~~~~~~~~~~~
+
+A vector's last run is held back only when three things hold: the next vector is already in the stage behind it, that vector's first run has the same 33-bit key, and the held run does not itself carry a count from the vector before. The held count goes into the carry register and is added to the next vector's first run in the following cycle, and the held run is taken out of its vector's bank counts so it costs no router pass. Because a run that carries a count is never held again, a count crosses at most one vector boundary, and a long stream of one key adds one cycle of latency, not one a vector. The carry loop (carry count, adder, select) closes in one cycle as the requirements ask. The compare that decides the hold is made from two pipeline registers ahead of the loop.
+
+Router, hold and spill room
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router takes, for every bank, the lowest slot that maps to it, and repeats until no slot remains. Because the hash stage counted the keys of each bank, the number of passes is known from a register: it is the largest per-bank count, and one for a vector with no real key. While a vector needs another pass, a registered hold stops cycles 3 to 12 through their clock-gate enables, and the slice's input skid buffer takes the one vector that was in flight. So every extra key on a bank costs exactly one cycle, and the input port stays ready through a single-cycle hold.
+
+Each bank has a spill queue of five entries. An update can spill only in T1, so three updates can be in flight behind the router (cycles 13, 14 and 15) when the router issues a fourth. The hold is computed one cycle ahead and also stops the router when
+
+.. code-block:: text
+
+   queue_count + in_flight(13..15) + 1  >  5
+
+for any bank, as if every update in flight spilled. With five entries this never costs a cycle while the queue is empty (0 + 3 + 1 = 4), and the queue can never overflow, because every update that reaches T1 had a free entry reserved for it when it was issued. With four entries the same rule would stop the router on every cycle with three updates in flight, which is the case that the review found.
+
+Table banks
+~~~~~~~~~~~
+
+Each bank is one ``fakeregfile_128x64`` with entries {valid, count[30:0], key[31:0]}. T0 reads the entry. In T1 the read data, or the write data of the cycle before when that write went to the same index, is compared with the key. A match adds the count, an empty entry takes the key, and a different resident key pushes {key, count} into the bank's spill queue. The same-index flag is computed in T0 from two registers, so the loop in T1 is a mux, a 32-bit compare, a 31-bit saturating add and the write data. Back-to-back updates of one entry therefore never stall. The read data arrives 218 ps after the clock in the typical view, or 240 ps with the 10% derate that sign-off applies to a typical-only view.
+
+Sequencer
+~~~~~~~~~
+
+After reset the sequencer writes zero to all 128 entries of every bank in parallel, and the slice is not ready until that is done. The drain starts a fixed number of cycles after the router's final pass of a vector with the last flag, enough for that pass to leave T1. It reads every entry, sends the valid ones two to a beat, and clears each entry with a write one cycle after its read, so it never depends on the bank's read-during-write behaviour. The drain's last beat carries the last flag, with both entries invalid if nothing was left. The end marker enters the slice's spill output once every bank queue has emptied into it. The slice accepts no vector from the cycle after a last vector is accepted until both the drain and the end marker have left.
+
+Top logic
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Place
+   * - Input staging
+     - One two-entry skid buffer per slice. Its ready comes from a register and is 0 while the core is in reset or the slice clears its tables.
+     - Under that slice's north pins
+   * - Drain arbiter
+     - A chain of four registered stages from east to west, one above each slice. Each stage forwards the beat from the east or inserts its own slice's beat, taking turns when both wait.
+     - Along the strip, ending at the west edge
+   * - Spill buffer
+     - One ``fakeram_256x64`` queue per slice with flop buffers on both sides and a bypass while the SRAM is empty. A round-robin read picks among the four queues and tags each word with its slice.
+     - SRAM above its slice, read arbiter at the centre
+   * - Spill-out path
+     - Register stages from the read arbiter down the centre channel
+     - South end of the centre channel
+   * - Register port
+     - AHB-Lite subordinate, ID and STATUS in ``hclk``, counters and SATURATED in ``clk`` behind a snapshot handshake
+     - East end of the strip
+   * - Synchronizers
+     - Reset synchronizers and the handshake's two-flop synchronizers, each behind a wrapper
+     - Next to the register port and each clock root
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port reaches the core through one four-phase handshake. The ``hclk`` side raises a request with its command and address held stable, the ``clk`` side acts on the rising request while its acknowledge is low, loads the snapshot register and raises the acknowledge, and both then return to low. Request and acknowledge each pass a two-flop synchronizer, and the command and snapshot are qualified by them. Because an action needs a rising request, and a reset only drives both lines low, a reset of either side can end a transfer but never create or repeat one. Both halves are held idle while either domain is in reset, using each reset synchronized into the other domain. The snapshot register has no reset, so a core reset never changes it while ``hclk`` samples it.
+
+Resets
+~~~~~~
+
+``rst_n`` enters each domain through a synchronizer with asynchronous assertion and synchronous release, followed by two plain flops, so every register that it resets sees it on a clock edge in both directions. ``hresetn`` is already synchronous to ``hclk`` and is used directly there, because a synchronizer would lose the master's first transfer after reset. Into ``clk`` it passes a two-flop synchronizer. Every other register has a synchronous reset or none, since no ASAP7 scan flop has an asynchronous one. A clock gate's enable is forced on while its domain is in reset, so gated registers see the reset. In test mode each synchronized reset is replaced by its pin.
+
+The minimum reset lengths in the interface document follow from these chains. ``rst_n`` must reach the core (two stages after the asynchronous one, 3 ``clk`` edges), reach ``hclk`` (3 ``hclk`` edges), and keep the core in reset until the request line, dropped by the ``hclk`` side when it sees the core reset, has crossed back to ``clk`` (3 ``hclk`` and 3 ``clk`` edges more). That is about 15 ns. The interface document asks for 32 ``clk`` and 16 ``hclk`` cycles (37.6 ns and 32 ns), which leaves twice that for the pipelines and for the slowest of the synchronizer phases. ``hresetn`` must reach ``clk`` through its synchronizer (3 ``clk`` edges) and hold the ``clk`` half idle until the request has fallen (3 ``clk`` edges), which 8 cycles of each clock cover.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 1.176 ns
+     - 10 ns
+     - 35 ps, 8 ps
+   * - ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 35 ps, 8 ps
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin is at the centre of the north edge. A balanced trunk of at most 200 ps reaches the four slice clock pins, each slice tree takes at most 330 ps, and 70 ps remain against the 600 ps limit from the unit's clock port to every flop and SRAM. The top's registers and the spill SRAMs are balanced to the slices' registers, so skew across the unit stays within 100 ps. The SRAMs' clock pins join the register tree, not a separate macro tree. Insertion and skew are measured flat across the hierarchy by the project's own script, since the sign-off tool times the top against the slice's Liberty view.
+
+Scan
+~~~~
+
+Scan is full scan on ``SDFHx*`` flops, with chains kept inside one clock domain and inside one slice or the top and balanced in length. Each slice has two chains and the top two more, one in each domain. ``scan_en`` drives every clock gate's test enable, and ``test_mode`` replaces each synchronized reset with its pin. In ``func`` both are 0 by case analysis, and in ``shift`` both are 1 with both resets inactive. The layout flow's own constraints leave them free, so shift paths through the clock gates are timed and repaired. A chain never ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is derived by the floorplan script from the synthesized area at 50% slice utilization, so that four slices, three channels and the north strip give a die four times as wide as tall. The figures below come from the first placement (``runs/``). Revision B keeps the slice width and moves the south edge north until the same cells fill 56% of the core, which takes 90.72 x 50/56 = 81.0 um of core height. Revision B has not been laid out yet, so its figures are derived, not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B (derived)
+   * - Slice die
+     - 131.76 x 93.96 um
+     - 131.76 x 84.24 um
+   * - Slice core
+     - 129.60 x 90.72 um
+     - 129.60 x 81.00 um
+   * - Channel between slices
+     - 10.37 um
+     - 10.37 um
+   * - North strip (top logic and spill SRAMs)
+     - 45 um
+     - 45 um
+   * - Die
+     - 568.51 x 138.96 um
+     - 568.51 x 129.24 um
+
+In the slice the bank row sets the width. Each pair is two 8.36 um banks with a 15.12 um channel between their pin edges, 31.84 um in all, and four pairs with their backs abutted need 127.4 um of the 129.6 um core. The area alone would give a slightly narrower slice.
+
+Slices are numbered 0 (west) to 3 (east), so the drain chain runs toward the result bus on the west edge. In a slice, the eight banks stand in a row along the south edge as four pairs whose pin edges face each other across a channel. Mirrored copies give the facing pins. The channel holds the T0 and T1 logic and the forward register. The spill queues sit just north of the bank row beside the crossbar, and the front of the pipeline (input, sort, runs, merge) is in the northern half. Every slice pin is on the north edge, with the clock pin at the centre.
+
+Layers: the slices route on M1 to M6 with supply straps on M5 and M6 and their supply pins on the M6 straps. The top routes signals up to M7 and carries its supply mesh on M8 and M9, which reaches the slices' M6 pins through via stacks.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The 3% static drop limit for each rail is shared as 2.5% for the top and 0.5% for the slice, because the two drops add. Every SRAM is counted at 3 mW, the worst case while the tables are updated or drained. The slice is fed from above over its M6 straps, so its own drop is small, while the top carries the current across M9 and M8. For analysis the top is fed from the processor's bumps, one per rail every 50 um, each a 16 um pad on the M9 straps, with bumps over every slice's bank row.
