@@ -19,6 +19,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Modules that keep their borders
+foreach module $::env(SYNTH_KEPT_MODULES) {
+  set_keep_hierarchy -ports $module
+}
+
 # Sources
 set rtl_options [list -top $::env(SYNTH_TOP)]
 foreach box $::env(SYNTH_BLACKBOXES) {

@@ -1,0 +1,46 @@
+# Tool commands for the equivalence check of a placed netlist with its RTL
+
+EQUIV_TOOL := eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 900
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# equiv_netlist_run DATABASE,NETLIST,COPY,REMOVED_PORTS,LOG
+equiv_netlist_run = DATABASE=$(1) NETLIST=$(2) NETLIST_COPY=$(3) REMOVED_PORTS="$(4)" \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit tools/equiv_netlist.tcl > $(5) 2>&1 || { tail -30 $(5); false; }
+
+# equiv_reference_run TOP,SOURCES,REMOVED_PORTS,REFERENCE,LOG
+equiv_reference_run = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS),--lib $(lib)) \
+  $(foreach port,$(3),--remove-port $(port)) --findings $(4).findings --threads $(EQUIV_THREADS) \
+  -o $(4) $(2) > $(5) 2>&1 || { tail -30 $(5); false; }
+
+# equiv_job TOP,CLOCKS,HELD,JOB
+# The reference and the netlist share the reference's list of boxes. The
+# scan enable is held, so the scan flops are compared in functional mode.
+equiv_libs = $(subst $(space),$(comma)$(space),$(foreach lib,$(realpath $(LIBS_SLOW) $(MACRO_LIBS)),'$(lib)'))
+equiv_job = { \
+  echo "input_paths:"; \
+  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(equiv_libs)]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(space),$(comma)$(space),$(2))]"; \
+  echo "constants: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(3))))}"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; \
+  } > $(4)
+
+# equiv_run FOLDER,LOG
+# The checker refuses a path through a symbolic link, so it runs in the
+# real folder behind the build link. Only exit 0 is a proof.
+equiv_run = cd "$$(cd $(1) && pwd -P)" && { $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1 || { tail -30 $(2); false; }; } && \
+  grep -h 'Verdict' $(2)
