@@ -7,6 +7,7 @@ SHELL := /bin/bash
 MAKEFLAGS += --no-builtin-rules
 
 include tools/tools.mk
+include tools/equiv.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -15,7 +16,8 @@ export THREADS
 BUILD := build/flow
 
 .PHONY: all ci synth slice-synth top-synth slice-place top-place slice-views slice-check top-check \
-        check-selftest versions clean FORCE
+        slice-place-check top-place-check check-selftest slice-equiv slice-bench top-bench \
+        slice-early top-early slice-b-early top-b-early versions clean FORCE
 
 all: slice-place top-place
 
@@ -84,6 +86,12 @@ synth_inputs_ucu := $(SLICE_LIB_SLOW)
 synth_boxes_ucu :=
 synth_libs_ucu := $(SLICE_LIB_SLOW)
 endif
+# The reset synchronizer keeps its borders. Merged into the logic around it,
+# its test-mode mux gained a redundant term that case analysis can't block,
+# and rst_n reached hresp and the slices' resets in func mode.
+synth_kept_ucu := ucu_reset_sync
+synth_kept_ucu_slice :=
+
 block_lefs_ucu := $(SLICE_LEF)
 block_libs_ucu := $(SLICE_LIB_SLOW)
 
@@ -97,7 +105,7 @@ endef
 
 # Synthesis
 define synth_level
-$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(LIBS_SLOW) $(synth_boxes_$(1)) $(SYNTH_DEFINES)
+$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(LIBS_SLOW) $(synth_boxes_$(1)) $(synth_kept_$(1)) $(SYNTH_DEFINES)
 $(BUILD)/$(1)/1_synth.stamp: $(RTL_$(1)) $(synth_inputs_$(1)) $(SYNTH_SCRIPT) $(call sdc_for,$(1)) $(MACRO_LIBS) $(TECH_LEF) FORCE
 	$$(write_stamp)
 
@@ -106,7 +114,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	SYNTH_TOP=$(1) SYNTH_RTL="$(RTL_$(1)) $(synth_inputs_$(1):%.lib=)" \
 	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(synth_libs_$(1))" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_SDC=$(call sdc_for,$(1)) \
-	SYNTH_BLACKBOXES="$(synth_boxes_$(1))" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
+	SYNTH_BLACKBOXES="$(synth_boxes_$(1))" SYNTH_KEPT_MODULES="$(synth_kept_$(1))" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REPORTS=$(BUILD)/$(1)/reports/synth SYNTH_NETLIST=$$@ \
 	$$(call synth_run,$(BUILD)/$(1)/logs/1_synth.log)
 	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/$(1)/reports/synth/results.txt
@@ -222,9 +230,55 @@ check-selftest: $(BUILD)/ucu_slice/2_1_floorplan.def
 	grep 'MISS  pair .* turned MY / R0' $(BUILD)/selftest/turned.txt
 	@echo "floorplan check rejected the turned bank, as it must"
 
-# Continuous integration: both levels through placement, with their
-# floorplan checks, and the check's own test on a turned bank
-ci: all check-selftest
+# Floorplan check on the placed DEFs
+slice-place-check: $(BUILD)/ucu_slice/3_2_detail_place.def
+	$(call floorplan_check,$<,ucu_slice)
+top-place-check: $(BUILD)/ucu/3_2_detail_place.def
+	$(call floorplan_check,$<,ucu)
+
+# Equivalence of the slice's last placed netlist with its RTL. The scan
+# outputs, which the RTL ties low, are left out on both sides.
+EQUIV_STAGE ?= 3_2_detail_place
+EQUIV_DIR := build/ci/equiv/ucu_slice
+
+slice-equiv: $(BUILD)/ucu_slice/$(EQUIV_STAGE).odb $(MACRO_LIBS)
+	rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_netlist_run,$<,$(EQUIV_DIR)/ucu_slice.v,$(EQUIV_DIR)/in/netlist.v,scan_out,$(EQUIV_DIR)/netlist.log)
+	$(call equiv_reference_run,ucu_slice,$(RTL_ucu_slice),scan_out,$(EQUIV_DIR)/in/reference.v,$(EQUIV_DIR)/reference.log)
+	@$(call equiv_job,ucu_slice,clk,scan_en=0,$(EQUIV_DIR)/job.yaml)
+	$(call equiv_run,$(EQUIV_DIR),eqcheck.out)
+
+# Sign-off runs, each in its own folder: the testbench, and the constraints
+# and taps on the placed DEFs. Revision B has the netlist and constraints of
+# revision A, and its outline is not laid out yet, so its runs take A's DEFs.
+SIGNOFF_DIR := build/ci/signoff
+signoff_run = signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_DIR)/$(2)
+
+slice-bench:
+	$(call signoff_run,ucu_slice,ucu_slice_bench) --only lock,design,bench
+top-bench:
+	$(call signoff_run,ucu,ucu_bench) --only lock,design,bench
+
+slice-early: $(BUILD)/ucu_slice/3_2_detail_place.def
+	$(call signoff_run,ucu_slice,ucu_slice_early) --early $<
+top-early: $(BUILD)/ucu/3_2_detail_place.def slice-views
+	$(call signoff_run,ucu,ucu_early) --early $<
+slice-b-early: $(BUILD)/ucu_slice/3_2_detail_place.def
+	$(call signoff_run,ucu_slice_b,ucu_slice_b_early) --early $<
+top-b-early: $(BUILD)/ucu/3_2_detail_place.def
+	$(call signoff_run,ucu_b,ucu_b_early) --early $<
+
+# Continuous integration. Each lane is a list of steps that run in turn,
+# and the lanes run side by side. Steps that build the same files must
+# share a lane, since their stamps would race. A failed step does not stop
+# the others, and a step after it that needs its result fails in turn.
+CI_LANES := slice-bench top-bench \
+  "slice-global slice-detail slice-equiv slice-early slice-b-early slice-place-check check-selftest \
+   top-detail top-early top-b-early top-place-check"
+
+ci:
+	@MAKE="$(MAKE)" bash checks/ci_summary.sh $(CI_LANES)
 
 versions:
 	@$(tool_versions)

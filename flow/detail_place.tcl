@@ -36,4 +36,10 @@ foreach flavour {R L SL} {
 close $report
 puts [read [open $results/reports/${stage}_cells.txt]]
 
+check_macros
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_endpoints
 save_stage

@@ -138,7 +138,16 @@ if {$level_kind eq "top"} {
     set ram_height [um [[$inst getMaster] getHeight]]
     set slice_box [[lindex $slice 2] getBBox]
     set x [expr {[um [$slice_box xMax]] - $ram_width - $halo_x}]
-    place_macro -macro_name $name -location [list $x [expr {$ram_top - $ram_height}]] -orientation R0
+    set y [expr {$ram_top - $ram_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+
+    # place_macro puts the pins on the M4 tracks by moving the macro up, which
+    # can take its top edge past the core; we then start one track lower
+    if {[um [[$inst getBBox] yMax]] > $ram_top} {
+      set track [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name $name -location [list $x [expr {$y - $track}]] -orientation R0
+    }
     $inst setPlacementStatus FIRM
   }
 }
@@ -213,4 +222,6 @@ foreach inst [$block getInsts] {
 close $report
 puts [read [open $results/reports/floorplan.txt]]
 
+check_macros
+check_endpoints
 save_stage

@@ -146,4 +146,8 @@ puts [read [open $results/reports/scan_chains.txt]]
 
 estimate_parasitics -placement
 report_stage_timing
+
+check_macros
+check_supplies
+check_endpoints
 save_stage

@@ -38,6 +38,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -51,4 +51,5 @@ foreach line $kept {
 close $report
 puts "scan: $swapped flops swapped, [llength $kept] sequential cells kept plain"
 
+check_supplies
 save_stage

@@ -93,4 +93,6 @@ if {$bare || $worst > $reach + $tap_width} {
   error "taps: rows beyond the reach of their taps"
 }
 
+check_macros
+check_supplies
 save_stage
