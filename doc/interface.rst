@@ -265,7 +265,7 @@ The AHB-Lite port is a subordinate on ``hclk``. A transfer is taken when ``hsel`
 
 The counters are 32 bits wide, wrap around, and are cleared by the core reset and by COMMAND bit 0. They count in the core clock domain. A read of one of them, or of SATURATED, takes a snapshot through a handshake between the clocks, so it takes several ``hclk`` cycles with ``hreadyout`` = 0 and returns a value that the register held at some time during the access. COMMAND writes also pass this handshake.
 
-STATUS bits are the core's state as seen in the ``hclk`` domain. IN_RESET is 1 while the core is in reset, CLEARING is 1 while the tables are cleared after that reset, and READY is 1 when both are 0. An access that needs the core (the column "Core") gets an ERROR response whenever READY is 0 at its address phase. If the core enters reset while such an access waits for its handshake, the access ends with ERROR within four ``hclk`` cycles.
+STATUS bits are the core's state as seen in the ``hclk`` domain. IN_RESET is 1 while the core is in reset, CLEARING is 1 while the tables are cleared after that reset, and READY is 1 when both are 0. An access that needs the core (the column "Core") gets an ERROR response whenever READY is 0 at its address phase. If the core enters reset while such an access waits for its handshake, the access ends with ERROR. Its second ERROR cycle, with ``hreadyout`` = 1, is at most the fifth ``hclk`` cycle after ``rst_n`` falls.
 
 Resets
 ------
@@ -281,7 +281,7 @@ Resets
      - Effect
    * - ``rst_n``
      - 32 ``clk`` and 16 ``hclk`` cycles
-     - Every stream in progress is lost, including result beats and spill words not yet transferred. The key ports are not ready and ``res_valid`` and ``spill_valid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls until the table clear has finished. The table clear takes about 140 ``clk`` cycles after ``rst_n`` rises. Core accesses on the AHB-Lite port get ERROR from at most four ``hclk`` cycles after ``rst_n`` falls until STATUS.READY is 1 again. Counters and SATURATED are cleared.
+     - Every stream in progress is lost, including result beats and spill words not yet transferred. The key ports are not ready and ``res_valid`` and ``spill_valid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls until the table clear has finished. The table clear takes about 140 ``clk`` cycles after ``rst_n`` rises. Core accesses on the AHB-Lite port get ERROR from at most the fifth ``hclk`` cycle after ``rst_n`` falls until STATUS.READY is 1 again. Counters and SATURATED are cleared.
    * - ``hresetn``
      - 8 ``hclk`` and 8 ``clk`` cycles
      - The AHB-Lite port returns to idle. Streams, counters and SATURATED are not touched. A COMMAND write whose reset arrives before its response has finished takes effect once or not at all. The port takes a transfer in the first ``hclk`` cycle after ``hresetn`` rises, and a core access then behaves as STATUS says.

@@ -96,11 +96,9 @@ module ucu_top_regs (
 
   state_t state;
   state_t state_next;
-  logic   waiting;
   logic   start;
   logic   finish;
 
-  assign waiting = state[3];
   assign start = state == CORE_START && !acknowledge_sync && !in_reset;
   assign finish = state == CORE_WAIT && acknowledge_sync && !in_reset;
 
@@ -121,14 +119,14 @@ module ucu_top_regs (
       end
       CORE_START: begin
         if (in_reset) begin
-          state_next = ERROR_LAST;
+          state_next = ERROR_FIRST;
         end else if (!acknowledge_sync) begin
           state_next = CORE_WAIT;
         end
       end
       CORE_WAIT: begin
         if (in_reset) begin
-          state_next = ERROR_LAST;
+          state_next = ERROR_FIRST;
         end else if (acknowledge_sync) begin
           state_next = IDLE;
         end
@@ -147,9 +145,8 @@ module ucu_top_regs (
     end
   end
 
-  // A core reset during a wait turns the wait cycle into the first ERROR cycle
   assign hreadyout = state[1];
-  assign hresp = state[2] || (waiting && in_reset);
+  assign hresp = state[2];
 
   // Read data
   logic [31:0] local_data;

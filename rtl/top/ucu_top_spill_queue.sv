@@ -6,14 +6,16 @@
 // Once words are stored, reads take the port whenever the output buffer has
 // room and writes take it otherwise, so the SRAM drains at one word a cycle.
 // Bit 63 of a stored word is the end marker flag, since spill words have it clear.
-module ucu_top_spill_queue (
+module ucu_top_spill_queue
+  import ucu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        sp_valid,
   output logic        sp_ready,
-  // Bit 63 of a spill word is always 0
+  // A spill word's count is one update's, so its bits above UPDATE_W are 0
   // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0] sp_data,
   // verilator lint_on UNUSEDSIGNAL
@@ -28,12 +30,17 @@ module ucu_top_spill_queue (
   localparam int OUT_DEPTH = 3;
 
   // Input buffer
-  logic        incoming_valid;
-  logic        incoming_ready;
-  logic [63:0] incoming_word;
+  // It holds only the bits that a spill word can set. The slice drives the
+  // others from constants, so flops for them would have no timing path.
+  localparam int SHORT_W = 1 + UPDATE_W + KEY_W;
+
+  logic               incoming_valid;
+  logic               incoming_ready;
+  logic [SHORT_W-1:0] incoming_short;
+  logic [63:0]        incoming_word;
 
   ucu_top_skid #(
-    .WIDTH (64)
+    .WIDTH (SHORT_W)
   ) u_input (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -41,11 +48,13 @@ module ucu_top_spill_queue (
     .allow     (1'b1),
     .in_valid  (sp_valid),
     .in_ready  (sp_ready),
-    .in_data   ({sp_last, sp_data[62:0]}),
+    .in_data   ({sp_last, sp_data[UPDATE_W+KEY_W-1:0]}),
     .out_valid (incoming_valid),
     .out_ready (incoming_ready),
-    .out_data  (incoming_word)
+    .out_data  (incoming_short)
   );
+
+  assign incoming_word = {incoming_short[SHORT_W-1], (63 - UPDATE_W - KEY_W)'(0), incoming_short[SHORT_W-2:0]};
 
   // Port schedule
   logic [8:0] fill;
