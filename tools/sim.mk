@@ -1,0 +1,44 @@
+# Simulator commands for the testbench
+
+SIM_DIR ?= build/bench
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 1.176
+
+SIM_RTL := rtl/ucu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+           $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard macros/*.sv))
+SIM_BENCH := tb/ucu_ref_pkg.sv tb/ucu_tb.sv
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_BINARY := $(SIM_DIR)/obj/Vucu_tb
+
+SIM_RUNS := workload contention same_entry spill drain_backpressure masked ahb \
+            reset_core reset_fabric reset_both random streams
+
+# Registers and memories start from random values, as they do in gate-level simulation
+SIM_BUILD_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module ucu_tb -Wno-fatal -Wno-lint -Wno-style \
+                   --x-assign unique --x-initial unique
+SIM_RUN_FLAGS = +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS)
+
+$(SIM_BINARY): $(SIM_RTL) $(SIM_BENCH) tools/sim.mk
+	mkdir -p $(SIM_DIR)
+	poppy verilate $(SIM_BUILD_FLAGS) -Mdir $(SIM_DIR)/obj $(SIM_BENCH) $(SIM_RTL) -v $(SIM_CELLS) \
+	  > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; false; }
+
+.PHONY: sim sim-build $(addprefix sim-,$(SIM_RUNS))
+
+sim-build: $(SIM_BINARY)
+
+sim: $(addprefix sim-,$(SIM_RUNS))
+
+# A run passes when the last line of the bench is BENCH PASS and nothing failed
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BINARY)
+	@start=$$(date +%s.%N); \
+	status=0; $(SIM_BINARY) +test=$* $(SIM_RUN_FLAGS) > $(SIM_DIR)/$*.log 2>&1 || status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if [ $$status -eq 0 ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(SIM_DIR)/$*.log && \
+	   [ "$$(grep '^BENCH' $(SIM_DIR)/$*.log | tail -1)" = "BENCH PASS" ]; then \
+	  printf 'PASS %-20s %6.2f s\n' $* $$seconds; \
+	else \
+	  printf 'FAIL %-20s %6.2f s  (%s)\n' $* $$seconds $(SIM_DIR)/$*.log; \
+	  grep -m 12 -e 'BENCH' -e '%Error' $(SIM_DIR)/$*.log; false; \
+	fi
