@@ -8,6 +8,7 @@ MAKEFLAGS += --no-builtin-rules
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -156,6 +157,9 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).stamp
 endef
 
 $(foreach level,ucu_slice ucu,$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+
+# Clock tree, routing, final layout and GDS
+include flow/backend.mk
 
 # Floorplan check on a stage's DEF
 floorplan_check = python3 checks/floorplan_check.py --def $(1) --cfg flow/$(2).cfg.tcl \

@@ -150,8 +150,18 @@ module ucu_router
     out_first_stamp <= in_first_stamp + held_cycles;
   end
 
+  // Assertions hold once the reset has acted. The flag's start value only
+  // matters in simulation, where registers may start at random.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A vector leaves only after its last pass
-  assert property (@(posedge clk) disable iff (!rst_n) leave |-> (pending & ~pick) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) leave |-> (pending & ~pick) == '0)
     else $error("router: vector left with pending slots");
 
 endmodule

@@ -42,6 +42,16 @@ module ucu_slice
 
   assign stage_enable = !hold || !rst_n;
 
+  // Assertions hold once the reset has acted. The flag's start value only
+  // matters in simulation, where registers may start at random.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Cycle counts for the latency check, one of them frozen while the pipeline is held
   logic [7:0] cycle_count;
   logic [7:0] free_count;
@@ -344,7 +354,7 @@ module ucu_slice
     );
 
     // Latency of every update that reaches T1
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       update_valid[bank] |-> 8'(cycle_count - update_stamp[bank]) <= 8'(LATENCY_LIMIT))
       else $error("update latency above %0d cycles", LATENCY_LIMIT);
   end

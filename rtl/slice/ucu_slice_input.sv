@@ -94,8 +94,18 @@ module ucu_slice_input
     spare_vector <= in_vector;
   end
 
+  // Assertions hold once the reset has acted. The flag's start value only
+  // matters in simulation, where registers may start at random.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // in_ready is low whenever the spare entry is taken
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> !spare_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) accept |-> !spare_valid)
     else $error("input accepted with both entries full");
 
   // Lanes as {masked, key}

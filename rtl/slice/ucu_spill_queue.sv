@@ -67,8 +67,18 @@ module ucu_spill_queue
     end
   end
 
+  // Assertions hold once the reset has acted. The flag's start value only
+  // matters in simulation, where registers may start at random.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The router's room check keeps a free entry for every update in flight
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count < QUEUE_COUNT_W'(SPILL_DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> count < QUEUE_COUNT_W'(SPILL_DEPTH))
     else $error("spill queue overflow");
 
 endmodule
