@@ -34,7 +34,7 @@ The port budgets count from the mean clock arrival at the unit's own registers, 
 Resets
 ------
 
-``rst_n`` may assert at any time and must stay low for 32 ``clk`` and 16 ``hclk`` cycles. ``hresetn`` is synchronous to ``hclk`` and must stay low for 8 cycles of each clock. Both clocks must run while either reset is low. After ``rst_n`` rises the unit clears its tables for about 140 cycles, and the key ports stay not ready until that is done. STATUS.READY tells software when core registers can be read.
+``rst_n`` may assert at any time and must stay low for 32 ``clk`` and 16 ``hclk`` cycles. ``hresetn`` is synchronous to ``hclk`` and must stay low for 8 cycles of each clock. Both clocks must run while either reset is low. After ``rst_n`` rises the unit clears its tables for 128 to 160 cycles, and the key ports stay not ready until that is done. STATUS.READY tells software when core registers can be read.
 
 Scan
 ----

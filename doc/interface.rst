@@ -163,7 +163,7 @@ After the last vector's keys are in the table, the slice drains. It reads every 
    * - 31 to 0
      - key
 
-Entry 0 is bits 63 to 0 and entry 1 bits 127 to 64. A beat has entry 0 valid whenever entry 1 is valid. The order of entries in a drain is free. Every drain ends with exactly one beat that has ``res_last`` = 1. That beat may carry valid entries, and has both entries invalid when nothing was left to send. An empty stream, in which no vector had a real key, still produces one such beat.
+Entry 0 is bits 63 to 0 and entry 1 bits 127 to 64. A beat has entry 0 valid whenever entry 1 is valid, and every beat but the last has at least one valid entry. The order of entries in a drain is free. Every drain ends with exactly one beat that has ``res_last`` = 1. That beat may carry valid entries, and has both entries invalid when nothing was left to send. An empty stream, in which no vector had a real key, still produces one such beat.
 
 The slice also sends an end marker on the spill-out port, with ``spill_last`` = 1 and ``spill_data`` = 0, behind every spill word of the stream. Spill words have the format:
 
@@ -192,7 +192,7 @@ Ordering
    * - Two updates of one entry in back-to-back cycles
      - Applied in stream order, the second sees the first
    * - Several keys of one vector on one bank
-     - Applied one a cycle, lowest sorted slot first
+     - Applied one a cycle, in ascending order of key
    * - A key and a different resident key
      - The key spills, the resident entry is unchanged
    * - Spill words and drain beats of one stream
@@ -203,8 +203,8 @@ Ordering
      - Every beat of a stream before its ``res_last`` beat
    * - Beats or words of different slices
      - Order is free, on both ports
-   * - Two slices draining at once
-     - The result bus takes turns between them
+   * - Several slices draining at once
+     - The result bus takes turns between them: once a draining slice has a beat ready, at most 16 beats of other slices pass before it
 
 The consumer must not make ``spill_ready`` wait for ``res_last``, nor ``res_ready`` wait for ``spill_last``, because a slice can wait on one port while it sends on the other.
 
@@ -281,7 +281,7 @@ Resets
      - Effect
    * - ``rst_n``
      - 32 ``clk`` and 16 ``hclk`` cycles
-     - Every stream in progress is lost, including result beats and spill words not yet transferred. The key ports are not ready and ``res_valid`` and ``spill_valid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls until the table clear has finished. The table clear takes about 140 ``clk`` cycles after ``rst_n`` rises. Core accesses on the AHB-Lite port get ERROR from at most the fifth ``hclk`` cycle after ``rst_n`` falls until STATUS.READY is 1 again. Counters and SATURATED are cleared.
+     - Every stream in progress is lost, including result beats and spill words not yet transferred. The key ports are not ready and ``res_valid`` and ``spill_valid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls until the table clear has finished. The table clear ends between 128 and 160 ``clk`` cycles after ``rst_n`` rises. Core accesses on the AHB-Lite port get ERROR from at most the fifth ``hclk`` cycle after ``rst_n`` falls until STATUS.READY is 1 again. Counters and SATURATED are cleared.
    * - ``hresetn``
      - 8 ``hclk`` and 8 ``clk`` cycles
      - The AHB-Lite port returns to idle. Streams, counters and SATURATED are not touched. A COMMAND write whose reset arrives before its response has finished takes effect once or not at all. The port takes a transfer in the first ``hclk`` cycle after ``hresetn`` rises, and a core access then behaves as STATUS says.

@@ -259,6 +259,11 @@ module ucu_tb;
   int passed_over [SLICES];
   bit draining [SLICES];
   int most_passed_over = 0;
+  // With full tables a slice has beats to send from the start of its drain, so
+  // it counts as draining from this many cycles after its last vector (0: off)
+  int fair_from_close = 0;
+  bit drain_pending [SLICES];
+  longint close_edge [SLICES];
 
   // Output holding
   bit res_pending = 1'b0;
@@ -285,6 +290,7 @@ module ucu_tb;
       stalled_offers[s] = 0;
       passed_over[s] = 0;
       draining[s] = 1'b0;
+      drain_pending[s] = 1'b0;
     end
   end
 
@@ -346,6 +352,7 @@ module ucu_tb;
       streams[s].delete();
       current[s] = null;
       draining[s] = 1'b0;
+      drain_pending[s] = 1'b0;
       passed_over[s] = 0;
     end
     clear_bench_counters();
@@ -449,6 +456,8 @@ module ucu_tb;
           if (vector.last) begin
             current[s].closed = 1'b1;
             current[s] = null;
+            drain_pending[s] = 1'b1;
+            close_edge[s] = clk_edges;
           end
         end
       end
@@ -476,7 +485,8 @@ module ucu_tb;
         flush_errors(stream);
         if (fair_limit > 0) begin
           for (int t = 0; t < SLICES; t++) begin
-            if (t != s && draining[t]) begin
+            if (t != s && (draining[t] || (fair_from_close > 0 && drain_pending[t] &&
+                                           clk_edges - close_edge[t] >= fair_from_close))) begin
               passed_over[t]++;
               if (passed_over[t] > most_passed_over)
                 most_passed_over = passed_over[t];
@@ -487,8 +497,10 @@ module ucu_tb;
           passed_over[s] = 0;
           draining[s] = !res_last;
         end
-        if (res_last)
+        if (res_last) begin
           count_streams[s]++;
+          drain_pending[s] = 1'b0;
+        end
       end
     end
     res_pending = !lost && rst_n && res_valid === 1'b1 && !res_ready;
@@ -1303,6 +1315,23 @@ module ucu_tb;
     end
     wait_idle(40000, "four drains at once");
     $display("drain: a draining slice waited for at most %0d beats of other slices", most_passed_over);
+
+    // Four full tables, 512 beats each, drained at once. Every slice has beats
+    // from the start of its drain, so it must get turns from then on.
+    fair_from_close = 64;
+    fair_limit = 16;
+    most_passed_over = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int v = 0; v < ENTRIES; v++) begin
+        logic [31:0] keys [LANES];
+        for (int lane = 0; lane < LANES; lane++)
+          keys[lane] = 32'(v * LANES + lane);
+        source[s].push_back(traffic.make_vector(keys, 8'hff, v == ENTRIES - 1));
+      end
+    end
+    wait_idle(40000, "four full drains at once");
+    $display("drain: with full tables a draining slice waited for at most %0d beats of other slices", most_passed_over);
+    fair_from_close = 0;
 
     // Streams back to back, with result ready toggling every cycle
     fair_limit = 0;
