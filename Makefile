@@ -253,16 +253,16 @@ slice-equiv: $(BUILD)/ucu_slice/$(EQUIV_STAGE).odb $(MACRO_LIBS)
 	@$(call equiv_job,ucu_slice,clk,scan_en=0,$(EQUIV_DIR)/job.yaml)
 	$(call equiv_run,$(EQUIV_DIR),eqcheck.out)
 
-# Sign-off runs, each in its own folder: the testbench, and the constraints
+# Sign-off runs, each in its own folder: the testbench and its mutants, and the constraints
 # and taps on the placed DEFs. Revision B has the netlist and constraints of
 # revision A, and its outline is not laid out yet, so its runs take A's DEFs.
 SIGNOFF_DIR := build/ci/signoff
 signoff_run = signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_DIR)/$(2)
 
 slice-bench:
-	$(call signoff_run,ucu_slice,ucu_slice_bench) --only lock,design,bench
+	$(call signoff_run,ucu_slice,ucu_slice_bench) --only lock,design,bench,mutants
 top-bench:
-	$(call signoff_run,ucu,ucu_bench) --only lock,design,bench
+	$(call signoff_run,ucu,ucu_bench) --only lock,design,bench,mutants
 
 slice-early: $(BUILD)/ucu_slice/3_2_detail_place.def
 	$(call signoff_run,ucu_slice,ucu_slice_early) --early $<

@@ -1143,6 +1143,64 @@ module ucu_tb;
       end
     end
     $display("contention: %0d intervals checked", checked);
+
+    // A run carried into the next vector leaves its own vector's bank counts,
+    // so it costs no pass. Each vector's largest key is the next one's
+    // smallest: first with 2 to 8 keys in distinct banks (one cycle a vector),
+    // then with five keys on one bank (four passes a vector).
+    begin
+      int costs [$];
+      int first;
+      costs.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        first = 0;
+        for (int m = 2; m <= LANES; m++) begin
+          for (int v = 0; v < block; v++) begin
+            logic [31:0] keys [LANES];
+            for (int lane = 0; lane < LANES; lane++)
+              keys[lane] = 32'(first + (lane < m ? lane : 0));
+            source[s].push_back(traffic.make_vector(keys, 8'((1 << m) - 1), 1'b0));
+            first += m - 1;
+          end
+          if (s == 0)
+            costs.push_back(1);
+        end
+        for (int v = 0; v < block; v++) begin
+          logic [31:0] keys [LANES];
+          for (int lane = 0; lane < LANES; lane++)
+            keys[lane] = 32'(BANKS * (4 * v + (lane < 5 ? lane : 0)));
+          source[s].push_back(traffic.make_vector(keys, 8'h1f, v == block - 1));
+        end
+        if (s == 0)
+          costs.push_back(4);
+      end
+      start_recording();
+      wait_idle(20000, "carried runs");
+      recording = 1'b0;
+      checked = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (accept_edges[s].size() != costs.size() * block) begin
+          fail($sformatf("slice %0d accepted %0d vectors with carried runs, expected %0d",
+                         s, accept_edges[s].size(), costs.size() * block));
+          continue;
+        end
+        foreach (costs[f]) begin
+          for (int v = 14; v < block; v++) begin
+            int at;
+            longint interval;
+            at = f * block + v;
+            interval = accept_edges[s][at] - accept_edges[s][at - 1];
+            checked++;
+            if (interval != costs[f]) begin
+              fail($sformatf("slice %0d: vector %0d of a carried block costing %0d cycles was taken %0d cycles after the one before",
+                             s, v, costs[f], interval));
+              break;
+            end
+          end
+        end
+      end
+      $display("contention: %0d intervals with carried runs checked", checked);
+    end
     check_counters("after contention");
   endtask
 
@@ -1731,6 +1789,24 @@ module ucu_tb;
         source[s].push_back(traffic.spread_vector(v == 5));
     wait_idle(20000, "streams after a reset under back-pressure");
     check_counters("after a reset under back-pressure");
+
+    // rst_n in each cycle after a last vector is taken, while that vector is on
+    // its way through the slice. Nothing of the stream may come out afterwards,
+    // and the stream after the reset must count from empty tables.
+    for (int delay = 0; delay < 24; delay++) begin
+      source[0].push_back(traffic.spread_vector(1'b0));
+      source[0].push_back(traffic.spread_vector(1'b1));
+      while (source[0].size() > 0 || current[0] != null)
+        clk_cycles(1);
+      clk_cycles(delay);
+      wait_until(off_edge($realtime + 0.21));
+      core_reset(core_reset_min());
+      hclk_cycles(1);
+      wait_ready(clearing_seen);
+    end
+    source[0].push_back(traffic.spread_vector(1'b1));
+    wait_idle(20000, "a stream after resets behind a last vector");
+    check_counters("after resets behind a last vector");
   endtask
 
   // ---------------------------------------------------------------------------
