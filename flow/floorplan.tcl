@@ -159,13 +159,16 @@ set clock_x [expr {$die_width / 2}]
 place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list $clock_x $die_height] -force_to_die_boundary
 
 # Each pattern takes the pins that no earlier one took. The span of a side
-# is the whole edge, the part of the edge above a slice, the centre channel,
-# or, on the west and east, the strip, which revision B keeps.
+# is the whole edge, its east end, the part of the edge above a slice, the
+# centre channel, or, on the west and east, the strip, which revision B keeps.
 proc span {edge kind match} {
   global die_width die_height slices level_kind slice_height
   if {$kind eq "slice"} {
     set box [[lindex $slices [lindex $match 1] 2] getBBox]
     return "[um [$box xMin]]-[um [$box xMax]]"
+  }
+  if {$kind eq "east_end"} {
+    return "[expr {$die_width - 24}]-[expr {$die_width - 2}]"
   }
   if {$kind eq "centre"} {
     return "[expr {$die_width / 2 - 10}]-[expr {$die_width / 2 + 10}]"

@@ -61,3 +61,42 @@ set sync_first_stage {_sync\.meta}
 
 # Placement
 set place_density 0.55
+
+# Clock tree. The trunk to the four slices spans the die, so the tree may
+# use M7 too, and its larger buffers brought the slices' clock pins from
+# about 220 to 200 ps at SS.
+set clock_routing_layers M4-M7
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_max_skew 30
+set clock_cluster_size 30
+set tree_macro_pins {fakeram_256x64 {clk}}
+set tree_macro_buffer BUFx12f_ASAP7_75t_R
+
+# Repair after the tree (ps)
+set setup_margin 20
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# The top's registers sit deep in a tree balanced to the slices' registers,
+# and their input ports' hold counts from the mean arrival, so hold repair
+# needs more buffers than the default share of a fifth of the cells
+set hold_buffer_percent 40
+
+# M8 and M9 carry only the supply mesh, and the platform gives them no
+# resistance, which stops the grid's drop analysis. These are the extraction
+# rules' values, with M7's capacitance.
+set extra_layer_rc {M8 {0.0084 0.147} M9 {0.0089 0.147}}
+
+# Fill
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# Global routing. Over the slices only M7 is free, and it carries 2% of the
+# demand, so its reduction is lowered to 0.1. The hot spot is the mouth of
+# the centre channel, where the spill path turns south: 0.3 on M2 to M6, as
+# in the slice, keeps it at 91% of what detailed routing can fill, and 0.2
+# raised it to 106%.
+set route_adjustments {M2-M6 0.3 M7 0.1}

@@ -1,0 +1,83 @@
+# Clock tree, routing and the final layout of both levels, the slice's views
+# for the top, and the GDS
+
+BACKEND_STAGES := 4_cts 5_1_global_route 5_2_route 6_final
+input_4_cts := 3_2_detail_place.odb
+input_5_1_global_route := 4_cts.odb
+input_5_2_route := 5_1_global_route.odb
+input_6_final := 5_2_route.odb
+script_4_cts := flow/cts.tcl
+script_5_1_global_route := flow/route.tcl
+script_5_2_route := flow/route.tcl
+script_6_final := flow/finish.tcl
+
+# These stages time the slow and the fast corner together, so the top
+# reads the slice's fast view too
+SLICE_LIB_FAST := $(SLICE_VIEWS)/ucu_slice_fast.lib
+block_libs_fast_ucu := $(SLICE_LIB_FAST)
+
+define backend_stage
+$(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_FAST) $(DONT_USE_CELLS)
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(input_$(2)) $(script_$(2)) flow/load.tcl flow/corners.tcl flow/$(1).cfg.tcl \
+  $(call sdc_for,$(1)) $(MACRO_LEFS) $(MACRO_LIBS) $(block_lefs_$(1)) $(block_libs_$(1)) $(block_libs_fast_$(1)) FORCE
+	$$(write_stamp)
+
+$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(call layout_env,$(1),$(2),$(BUILD)/$(1)/$(input_$(2))) BLOCK_LIBS_FAST="$(block_libs_fast_$(1))" \
+	$$(call layout_run,$(script_$(2)),$(BUILD)/$(1)/logs/$(2).log)
+	@grep -E '^($(2)|cts|route|finish):' $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+$(foreach level,ucu_slice ucu,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(level),$(stage)))))
+
+# The final netlist comes with the final database
+$(foreach level,ucu_slice ucu,$(eval $(BUILD)/$(level)/6_final.v: $(BUILD)/$(level)/6_final.odb))
+
+# GDS: the final DEF streamed with the kit's layer map, each cell's layout
+# merged in as an instance. The technology file lists the LEFs by paths
+# from the DEF's folder, or the stream loses its vias. The register files
+# have no layout, so they stay empty cells, as the spill SRAMs do at the top.
+GDS_DIR := $(BUILD)/gds
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_empty_ucu_slice := fakeregfile_128x64
+gds_empty_ucu := fakeregfile_128x64|fakeram_256x64
+block_gds_ucu := $(BUILD)/ucu_slice/6_final.gds
+
+$(GDS_DIR)/def2stream.py: $(FLOW_HOME)/util/def2stream.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+define gds_level
+$(BUILD)/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(block_lefs_$(1))
+	@mkdir -p $$(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(block_lefs_$(1)) --reference-dir $(BUILD)/$(1)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/klayout.lyt $(GDS_DIR)/def2stream.py $(CELL_GDS) $(block_gds_$(1))
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call gds_run,$(GDS_DIR)/def2stream.py,$(BUILD)/$(1)/klayout.lyt,$(BUILD)/$(1)/6_final.def,$(1),\
+	  $(CELL_GDS) $(block_gds_$(1)),$$(@:.gds=.new.gds),^($(gds_empty_$(1)))$$$$,$(BUILD)/$(1)/logs/6_final_gds.log)
+	mv -f $$(@:.gds=.new.gds) $$@
+	@grep -E 'ERROR|WARNING' $(BUILD)/$(1)/logs/6_final_gds.log || true
+endef
+
+$(foreach level,ucu_slice ucu,$(eval $(call gds_level,$(level))))
+
+# Pictures of the routed levels, kept with the runs
+.SECONDARY: $(BUILD)/ucu_slice/images/5_2_route.png $(BUILD)/ucu/images/5_2_route.png
+runs/img/%_route.png: $(BUILD)/%/images/5_2_route.png
+	cp $< $@
+
+.PHONY: slice-cts slice-groute slice-route slice-final top-cts top-groute top-route top-final
+slice-cts: $(BUILD)/ucu_slice/4_cts.odb
+slice-groute: $(BUILD)/ucu_slice/5_1_global_route.odb
+slice-route: $(BUILD)/ucu_slice/5_2_route.odb runs/img/ucu_slice_route.png
+slice-final: $(BUILD)/ucu_slice/6_final.odb $(BUILD)/ucu_slice/6_final.v $(BUILD)/ucu_slice/6_final.gds
+top-cts: $(BUILD)/ucu/4_cts.odb
+top-groute: $(BUILD)/ucu/5_1_global_route.odb
+top-route: $(BUILD)/ucu/5_2_route.odb runs/img/ucu_route.png
+top-final: $(BUILD)/ucu/6_final.odb $(BUILD)/ucu/6_final.v $(BUILD)/ucu/6_final.gds
+
+# The top reads the views of the routed slice
+SLICE_VIEW_SOURCE ?= 6_final

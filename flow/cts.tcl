@@ -1,0 +1,270 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Pins that the pin placer put on a supply strap of their own layer (the
+# top's core reaches its south edge) move along the edge to the nearest
+# track clear of the straps and of other pins
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        lappend straps [list [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+proc clear_of {layer x1 y1 x2 y2 gap boxes} {
+  foreach box $boxes {
+    lassign $box box_layer bx1 by1 bx2 by2
+    if {$box_layer eq $layer && $x1 < $bx2 + $gap && $bx1 < $x2 + $gap && $y1 < $by2 + $gap && $by1 < $y2 + $gap} {
+      return 0
+    }
+  }
+  return 1
+}
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+    }
+  }
+}
+set moved 0
+for {set index 0} {$index < [llength $pins]} {incr index} {
+  lassign [lindex $pins $index] layer x1 y1 x2 y2 name
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set pitch [$tech_layer getPitch]
+  # Wide straps need more than the layer's least spacing: two tracks
+  set gap [expr {2 * $pitch}]
+  if {[clear_of $layer $x1 $y1 $x2 $y2 $gap $straps]} {
+    continue
+  }
+  set others [lreplace $pins $index $index]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  for {set step 1} {$step < 200} {incr step} {
+    set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pitch}]
+    lassign [expr {$vertical ? [list $shift 0] : [list 0 $shift]}] dx dy
+    lassign [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]] nx1 ny1 nx2 ny2
+    if {[clear_of $layer $nx1 $ny1 $nx2 $ny2 $gap $straps] && [clear_of $layer $nx1 $ny1 $nx2 $ny2 0 $others]} {
+      break
+    }
+  }
+  set centre [list [expr {($nx1 + $nx2) / 2.0 / $dbu}] [expr {($ny1 + $ny2) / 2.0 / $dbu}]]
+  place_pin -pin_name $name -layer $layer -location $centre -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+  lset pins $index [list $layer $nx1 $ny1 $nx2 $ny2 $name]
+  puts "cts: pin $name moved off a supply strap by [expr {($dx + $dy) / double($dbu)}] um"
+  incr moved
+}
+puts "cts: $moved pins moved off supply straps"
+
+# A buffer between every switching port and its logic. Inputs that no logic
+# reads, such as the AHB write data bits above the registers' width, would
+# keep a buffer that drives nothing, so those buffers go again.
+buffer_ports -inputs -outputs
+set idle 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set output [[$buffer findITerm Y] getNet]
+  if {[string match BUF* [[$buffer getMaster] getName]] && ($output eq "NULL" || [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr idle
+  }
+}
+puts "cts: $idle port buffers without loads taken out"
+detailed_placement
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM clock pins leave the clock net while the tree is built. The builder
+# would give them a macro tree of their own, clocked well apart from the
+# registers, so they join the register tree afterwards.
+set parked {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $tree_macro_pins $master_name]} {
+    continue
+  }
+  foreach pin [dict get $tree_macro_pins $master_name] {
+    set iterm [$inst findITerm $pin]
+    lappend parked $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $parked] SRAM clock pins held off the tree"
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
+
+# Tree nets and their drivers
+proc clock_nets {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Leaf buffers of the free-running part of the tree: their input traces
+# back to the clock port through buffers alone
+proc ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [clock_nets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks && [ungated $net]} {
+    lappend leaves [$driver getInst]
+  }
+}
+puts "cts: [llength $leaves] free-running leaf buffers"
+
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the
+# input of the nearest leaf buffer, so that it sees about the latency of the
+# registers around it. A pin takes 25 fF, too much for one buffer to drive
+# both pins of a bank at the tree's pace.
+set macro_master [[ord::get_db] findMaster $tree_macro_buffer]
+set hung 0
+foreach iterm $parked {
+  lassign [centre_of [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach buffer $leaves {
+    lassign [centre_of [$buffer getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set name "clkmacro_[incr hung]"
+  set copy [odb::dbInst_create $block $macro_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$best findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  $iterm connect $net
+  $copy setLocation [expr {$pin_x - [$macro_master getWidth] / 2}] $pin_y
+  $copy setPlacementStatus PLACED
+}
+puts "cts: $hung SRAM clock pins hung on the register tree"
+global_connect
+detailed_placement
+
+# Double width and spacing on the trunk, the nets that feed only tree cells
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk 0
+foreach net [clock_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set leaf 1
+        break
+      }
+    }
+  }
+  if {!$leaf && [llength [$net getBTerms]] == 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+}
+puts "cts: $trunk trunk nets on the double rule"
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_clock_tree -max_skew $clock_max_skew
+
+set report $results/reports/${stage}_before_repair.txt
+report_clock_latency > $report
+report_clock_skew -scenes slow >> $report
+report_clock_skew -scenes fast >> $report
+report_checks -scenes fast -path_delay min -group_path_count 20 -format end >> $report
+report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold repair may use the kit's delay cells, which the platform bars with
+# its *xp* pattern. A delay cell covers the 30 to 40 ps that a gated input
+# register lags the mean arrival in one cell, where plain buffers took four.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners
+report_cts -out_file $results/reports/${stage}_tree.txt
+set report $results/reports/${stage}_clock.txt
+close [open $report w]
+foreach scene {slow fast} {
+  with_output_to_variable text [list report_clock_latency -scenes $scene]
+  puts $text
+  set out [open $report a]
+  puts $out "== $scene\n$text"
+  with_output_to_variable text [list report_clock_skew -scenes $scene]
+  puts $text
+  puts $out $text
+  close $out
+}
+
+check_macros
+check_supplies
+check_routed_endpoints
+save_stage
