@@ -184,7 +184,7 @@ The outline is derived by the floorplan script from the synthesized area at 50% 
      - 568.51 x 138.96 um
      - 568.51 x 129.24 um
 
-In the slice the bank row sets the width. Each pair is two 8.36 um banks with a 15.12 um channel between their pin edges, 31.84 um in all, and four pairs with their backs abutted need 127.4 um of the 129.6 um core. The area alone would give a slightly narrower slice.
+In the slice the bank row sets the width. Each pair is two 8.36 um banks with a 15.102 um channel between their pin edges, 31.82 um in all, and four pairs with their backs abutted need 127.3 um of the 129.6 um core. The area alone would give a slightly narrower slice. The channel width is the one at which the mirrored banks' M4 pins line up with M3 tracks. At 15.12 um they did not, and the router left 1,699 violations at the pin edges.
 
 Slices are numbered 0 (west) to 3 (east), so the drain chain runs toward the result bus on the west edge. In a slice, the eight banks stand in a row along the south edge as four pairs whose pin edges face each other across a channel. Mirrored copies give the facing pins. The channel holds the T0 and T1 logic and the forward register. The spill queues sit just north of the bank row beside the crossbar, and the front of the pipeline (input, sort, runs, merge) is in the northern half. Every slice pin is on the north edge, with the clock pin at the centre.
 

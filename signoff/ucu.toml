@@ -77,3 +77,12 @@ reason = "snapshot of a counter, loaded before the acknowledge rises and held un
 scheme = "synchroniser"
 from = ["u_stats.core_ready"]
 reason = "tables cleared in every slice, a register of the core domain, seen by the register port through a two-flop synchronizer"
+
+# Inputs that the register port doesn't read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]",
+         "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]",
+         "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+         "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "a subordinate treats NONSEQ and SEQ transfers alike, so htrans[0] is not needed, and COMMAND, the only writable register, has two bits"

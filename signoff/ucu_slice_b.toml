@@ -69,3 +69,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so the RTL ties scan_out low"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["sp_data[37]", "sp_data[38]", "sp_data[39]", "sp_data[40]", "sp_data[41]", "sp_data[42]", "sp_data[43]",
+         "sp_data[44]", "sp_data[45]", "sp_data[46]", "sp_data[47]", "sp_data[48]", "sp_data[49]", "sp_data[50]",
+         "sp_data[51]", "sp_data[52]", "sp_data[53]", "sp_data[54]", "sp_data[55]", "sp_data[56]", "sp_data[57]",
+         "sp_data[58]", "sp_data[59]", "sp_data[60]", "sp_data[61]", "sp_data[62]", "sp_data[63]"]
+reason = "a spill word's count is that of one update, at most 16, so bits 62 to 37 of its count field are 0, and bit 63 is 0 by the word's format"
