@@ -9,6 +9,7 @@ MAKEFLAGS += --no-builtin-rules
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -283,6 +284,120 @@ CI_LANES := slice-bench top-bench \
 
 ci:
 	@MAKE="$(MAKE)" bash checks/ci_summary.sh $(CI_LANES)
+
+# The project's own checks, on the final outputs of both levels as they
+# stand. They rebuild none of them, since a layout run may be writing there.
+CHECK_DIR := build/checks
+CHECKS := check-floorplan check-vt check-flat check-scan check-xcheck
+.PHONY: checks signoff $(CHECKS) check-cell-models
+
+# check_inputs FILES: every file there and not empty
+check_inputs = @for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+
+FINAL_NETLISTS := $(BUILD)/ucu_slice/6_final.v $(BUILD)/ucu/6_final.v
+
+checks:
+	@status=0; summary=""; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then summary="$$summary $$check PASS"; \
+	  else summary="$$summary $$check FAIL"; status=1; fi; \
+	done; \
+	echo "checks:$$summary"; exit $$status
+
+check-floorplan:
+	$(call check_inputs,$(BUILD)/ucu_slice/6_final.def $(BUILD)/ucu/6_final.def $(MACRO_LEFS) $(SLICE_LEF))
+	@mkdir -p $(CHECK_DIR)
+	$(call floorplan_check,$(BUILD)/ucu_slice/6_final.def,ucu_slice) | tee $(CHECK_DIR)/floorplan_ucu_slice.txt
+	$(call floorplan_check,$(BUILD)/ucu/6_final.def,ucu) | tee $(CHECK_DIR)/floorplan_ucu.txt
+
+check-vt:
+	$(call check_inputs,$(FINAL_NETLISTS))
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/vt_mix.py --block $(BUILD)/ucu_slice/6_final.v --top $(BUILD)/ucu/6_final.v \
+	  --limit 32 --report $(CHECK_DIR)/vt_mix.txt
+
+# Flat timing: each level's parasitics, then one session a mode. The bank
+# and spill SRAMs' views are read from the kit.
+FLAT_DIR := $(CHECK_DIR)/flat
+flat_env = MODE=$(1) OUT_DIR=$(FLAT_DIR) SDC_FILES="constraints/ucu_$(1).sdc constraints/ucu.sdc" \
+  SLICE_NETLIST=$(BUILD)/ucu_slice/6_final.v TOP_NETLIST=$(BUILD)/ucu/6_final.v \
+  SLICE_SPEF=$(FLAT_DIR)/ucu_slice.spef TOP_SPEF=$(FLAT_DIR)/ucu.spef \
+  MACRO_LIBS="$(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)"
+
+check-flat:
+	$(call check_inputs,$(FINAL_NETLISTS) $(BUILD)/ucu_slice/6_final.odb $(BUILD)/ucu/6_final.odb)
+	@mkdir -p $(FLAT_DIR)
+	$(call extract_run,$(BUILD)/ucu_slice/6_final.odb,$(FLAT_DIR)/ucu_slice.spef,$(FLAT_DIR)/extract_ucu_slice.log)
+	$(call extract_run,$(BUILD)/ucu/6_final.odb,$(FLAT_DIR)/ucu.spef,$(FLAT_DIR)/extract_ucu.log)
+	@status=0; for mode in func shift; do \
+	  echo "flat timing, mode $$mode: $(FLAT_DIR)/$$mode.log"; \
+	  $(call flat_env,$$mode) $(call timer_run,checks/flat_timing.tcl,$(FLAT_DIR)/$$mode.log) || status=1; \
+	  grep -E '^(Error|func|shift|clk|hclk|flat timing)' $(FLAT_DIR)/$$mode.log || true; \
+	  grep -q "^flat timing $$mode: PASS" $(FLAT_DIR)/$$mode.log || status=1; \
+	done; exit $$status
+
+# Cell models for the netlists. The kit models its RVT cells only. The LVT
+# and SLVT cells have the same functions, so their models are run-time copies
+# under those names, without the primitives that the RVT files define already.
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+FLAVOUR_MODELS := $(foreach flavour,L SL,$(foreach model,$(KIT_CELL_MODELS),$(CHECK_DIR)/cells/$(notdir $(model:.v=))_$(flavour).v))
+NETLIST_SIM_FILES := $(addprefix -v ,$(KIT_CELL_MODELS) $(FLAVOUR_MODELS)) macros/fakeregfile_128x64.sv \
+  macros/fakeram_256x64.sv $(FINAL_NETLISTS)
+
+check-cell-models:
+	@mkdir -p $(CHECK_DIR)/cells
+	@for flavour in L SL; do for model in $(KIT_CELL_MODELS); do \
+	  awk '/^primitive/,/^endprimitive/ {next} {print}' $$model | sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	    > $(CHECK_DIR)/cells/$$(basename $$model .v)_$$flavour.v; \
+	done; done
+
+# Scan shift through all ten chains of the flat netlist, with the chain
+# lengths of each level's stitching report
+check-scan: check-cell-models
+	$(call check_inputs,$(FINAL_NETLISTS) $(BUILD)/ucu_slice/reports/scan_chains.txt $(BUILD)/ucu/reports/scan_chains.txt)
+	@mkdir -p $(CHECK_DIR)/scan
+	@echo "scan shift: $(CHECK_DIR)/scan/scan_shift.log"
+	@$(call check_sim_run,$(NETLIST_SIM_FILES) tests/scan/scan_shift_tb.sv,scan_shift_tb,$(check_sim_netlist_options) \
+	  +slice_chains=$(BUILD)/ucu_slice/reports/scan_chains.txt +top_chains=$(BUILD)/ucu/reports/scan_chains.txt,\
+	  $(CHECK_DIR)/scan/scan_shift.log)
+	@grep -E '^(chain|SCAN)' $(CHECK_DIR)/scan/scan_shift.log
+	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan/scan_shift.log
+
+# No unknown control output after the resets, on the RTL and on the flat netlist
+check-xcheck: check-cell-models
+	$(call check_inputs,$(FINAL_NETLISTS))
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@status=0; \
+	$(call check_sim_run,$(addprefix -v ,$(SIM_CELLS)) $(SIM_RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,,$(CHECK_DIR)/xcheck/rtl.log) || status=1; \
+	echo "RTL: $$(grep -E '^(XCHECK|[0-9]+ samples)' $(CHECK_DIR)/xcheck/rtl.log | tr '\n' ' ')"; \
+	grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck/rtl.log || status=1; \
+	$(call check_sim_run,$(NETLIST_SIM_FILES) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(check_sim_netlist_options),$(CHECK_DIR)/xcheck/netlist.log) || status=1; \
+	echo "netlist: $$(grep -E '^(XCHECK|[0-9]+ samples)' $(CHECK_DIR)/xcheck/netlist.log | tr '\n' ' ')"; \
+	grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck/netlist.log || status=1; \
+	exit $$status
+
+# Sign-off: both levels rebuilt to GDS, the sign-off command on each in turn,
+# then the project's own checks. Every part runs, and the run fails unless
+# each level says SIGNOFF PASS and the checks pass. The verdicts are read in a
+# line of their own, so that make -n runs no sign-off.
+SIGNOFF_LEVELS := ucu_slice ucu
+
+signoff: slice-final slice-views top-final
+	@mkdir -p build/signoff
+	@for level in $(SIGNOFF_LEVELS); do \
+	  rm -f build/signoff/$$level.log; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level 2>&1 | tee build/signoff/$$level.log || true; \
+	done
+	@status=0; summary=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(tail -1 build/signoff/$$level.log 2>/dev/null || true); \
+	  summary="$$summary $$level $${verdict:-no verdict},"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	done; \
+	if $(MAKE) --no-print-directory checks; then summary="$$summary checks PASS"; \
+	else summary="$$summary checks FAIL"; status=1; fi; \
+	echo "signoff summary:$$summary"; exit $$status
 
 versions:
 	@$(tool_versions)

@@ -1,0 +1,4 @@
+# Parasitics of one level's final layout, by the layout flow's extraction
+read_db $::env(DATABASE)
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
