@@ -252,7 +252,7 @@ slice-equiv: $(BUILD)/ucu_slice/$(EQUIV_STAGE).odb $(MACRO_LIBS)
 	$(call equiv_netlist_run,$<,$(EQUIV_DIR)/ucu_slice.v,$(EQUIV_DIR)/in/netlist.v,scan_out,$(EQUIV_DIR)/netlist.log)
 	$(call equiv_reference_run,ucu_slice,$(RTL_ucu_slice),scan_out,$(EQUIV_DIR)/in/reference.v,$(EQUIV_DIR)/reference.log)
 	@$(call equiv_job,ucu_slice,clk,scan_en=0,$(EQUIV_DIR)/job.yaml)
-	$(call equiv_run,$(EQUIV_DIR),eqcheck.out)
+	$(call equiv_run,$(EQUIV_DIR),equiv.log)
 
 # Sign-off runs, each in its own folder: the testbench and its mutants, and the constraints
 # and taps on the placed DEFs. Revision B has the netlist and constraints of
