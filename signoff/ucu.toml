@@ -86,3 +86,50 @@ names = ["htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdat
          "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
          "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a subordinate treats NONSEQ and SEQ transfers alike, so htrans[0] is not needed, and COMMAND, the only writable register, has two bits"
+
+# Bumps
+# The processor feeds the unit from bumps, one per rail every 50 um, each a
+# 16 um pad on an M9 strap. Every M9 strap of a rail carries one bump over
+# the slices' bank rows (y = 17 um) and two more at 50 um steps north, and a
+# pad is taken as three feed points, at its centre and 8 um either side.
+[power]
+sources.VDD = [
+  ["M9", 12.28, 9.0], ["M9", 12.28, 17.0], ["M9", 12.28, 25.0], ["M9", 12.28, 59.0], ["M9", 12.28, 67.0], ["M9", 12.28, 75.0],
+  ["M9", 12.28, 109.0], ["M9", 12.28, 117.0], ["M9", 12.28, 125.0], ["M9", 62.28, 9.0], ["M9", 62.28, 17.0], ["M9", 62.28, 25.0],
+  ["M9", 62.28, 59.0], ["M9", 62.28, 67.0], ["M9", 62.28, 75.0], ["M9", 62.28, 109.0], ["M9", 62.28, 117.0], ["M9", 62.28, 125.0],
+  ["M9", 112.28, 9.0], ["M9", 112.28, 17.0], ["M9", 112.28, 25.0], ["M9", 112.28, 59.0], ["M9", 112.28, 67.0], ["M9", 112.28, 75.0],
+  ["M9", 112.28, 109.0], ["M9", 112.28, 117.0], ["M9", 112.28, 125.0], ["M9", 162.28, 9.0], ["M9", 162.28, 17.0], ["M9", 162.28, 25.0],
+  ["M9", 162.28, 59.0], ["M9", 162.28, 67.0], ["M9", 162.28, 75.0], ["M9", 162.28, 109.0], ["M9", 162.28, 117.0], ["M9", 162.28, 125.0],
+  ["M9", 212.28, 9.0], ["M9", 212.28, 17.0], ["M9", 212.28, 25.0], ["M9", 212.28, 59.0], ["M9", 212.28, 67.0], ["M9", 212.28, 75.0],
+  ["M9", 212.28, 109.0], ["M9", 212.28, 117.0], ["M9", 212.28, 125.0], ["M9", 262.28, 9.0], ["M9", 262.28, 17.0], ["M9", 262.28, 25.0],
+  ["M9", 262.28, 59.0], ["M9", 262.28, 67.0], ["M9", 262.28, 75.0], ["M9", 262.28, 109.0], ["M9", 262.28, 117.0], ["M9", 262.28, 125.0],
+  ["M9", 312.28, 9.0], ["M9", 312.28, 17.0], ["M9", 312.28, 25.0], ["M9", 312.28, 59.0], ["M9", 312.28, 67.0], ["M9", 312.28, 75.0],
+  ["M9", 312.28, 109.0], ["M9", 312.28, 117.0], ["M9", 312.28, 125.0], ["M9", 362.28, 9.0], ["M9", 362.28, 17.0], ["M9", 362.28, 25.0],
+  ["M9", 362.28, 59.0], ["M9", 362.28, 67.0], ["M9", 362.28, 75.0], ["M9", 362.28, 109.0], ["M9", 362.28, 117.0], ["M9", 362.28, 125.0],
+  ["M9", 412.28, 9.0], ["M9", 412.28, 17.0], ["M9", 412.28, 25.0], ["M9", 412.28, 59.0], ["M9", 412.28, 67.0], ["M9", 412.28, 75.0],
+  ["M9", 412.28, 109.0], ["M9", 412.28, 117.0], ["M9", 412.28, 125.0], ["M9", 462.28, 9.0], ["M9", 462.28, 17.0], ["M9", 462.28, 25.0],
+  ["M9", 462.28, 59.0], ["M9", 462.28, 67.0], ["M9", 462.28, 75.0], ["M9", 462.28, 109.0], ["M9", 462.28, 117.0], ["M9", 462.28, 125.0],
+  ["M9", 512.28, 9.0], ["M9", 512.28, 17.0], ["M9", 512.28, 25.0], ["M9", 512.28, 59.0], ["M9", 512.28, 67.0], ["M9", 512.28, 75.0],
+  ["M9", 512.28, 109.0], ["M9", 512.28, 117.0], ["M9", 512.28, 125.0], ["M9", 562.28, 9.0], ["M9", 562.28, 17.0], ["M9", 562.28, 25.0],
+  ["M9", 562.28, 59.0], ["M9", 562.28, 67.0], ["M9", 562.28, 75.0], ["M9", 562.28, 109.0], ["M9", 562.28, 117.0], ["M9", 562.28, 125.0],
+]
+sources.VSS = [
+  ["M9", 9.08, 9.0], ["M9", 9.08, 17.0], ["M9", 9.08, 25.0], ["M9", 9.08, 59.0], ["M9", 9.08, 67.0], ["M9", 9.08, 75.0],
+  ["M9", 9.08, 109.0], ["M9", 9.08, 117.0], ["M9", 9.08, 125.0], ["M9", 59.08, 9.0], ["M9", 59.08, 17.0], ["M9", 59.08, 25.0],
+  ["M9", 59.08, 59.0], ["M9", 59.08, 67.0], ["M9", 59.08, 75.0], ["M9", 59.08, 109.0], ["M9", 59.08, 117.0], ["M9", 59.08, 125.0],
+  ["M9", 109.08, 9.0], ["M9", 109.08, 17.0], ["M9", 109.08, 25.0], ["M9", 109.08, 59.0], ["M9", 109.08, 67.0], ["M9", 109.08, 75.0],
+  ["M9", 109.08, 109.0], ["M9", 109.08, 117.0], ["M9", 109.08, 125.0], ["M9", 159.08, 9.0], ["M9", 159.08, 17.0], ["M9", 159.08, 25.0],
+  ["M9", 159.08, 59.0], ["M9", 159.08, 67.0], ["M9", 159.08, 75.0], ["M9", 159.08, 109.0], ["M9", 159.08, 117.0], ["M9", 159.08, 125.0],
+  ["M9", 209.08, 9.0], ["M9", 209.08, 17.0], ["M9", 209.08, 25.0], ["M9", 209.08, 59.0], ["M9", 209.08, 67.0], ["M9", 209.08, 75.0],
+  ["M9", 209.08, 109.0], ["M9", 209.08, 117.0], ["M9", 209.08, 125.0], ["M9", 259.08, 9.0], ["M9", 259.08, 17.0], ["M9", 259.08, 25.0],
+  ["M9", 259.08, 59.0], ["M9", 259.08, 67.0], ["M9", 259.08, 75.0], ["M9", 259.08, 109.0], ["M9", 259.08, 117.0], ["M9", 259.08, 125.0],
+  ["M9", 309.08, 9.0], ["M9", 309.08, 17.0], ["M9", 309.08, 25.0], ["M9", 309.08, 59.0], ["M9", 309.08, 67.0], ["M9", 309.08, 75.0],
+  ["M9", 309.08, 109.0], ["M9", 309.08, 117.0], ["M9", 309.08, 125.0], ["M9", 359.08, 9.0], ["M9", 359.08, 17.0], ["M9", 359.08, 25.0],
+  ["M9", 359.08, 59.0], ["M9", 359.08, 67.0], ["M9", 359.08, 75.0], ["M9", 359.08, 109.0], ["M9", 359.08, 117.0], ["M9", 359.08, 125.0],
+  ["M9", 409.08, 9.0], ["M9", 409.08, 17.0], ["M9", 409.08, 25.0], ["M9", 409.08, 59.0], ["M9", 409.08, 67.0], ["M9", 409.08, 75.0],
+  ["M9", 409.08, 109.0], ["M9", 409.08, 117.0], ["M9", 409.08, 125.0], ["M9", 459.08, 9.0], ["M9", 459.08, 17.0], ["M9", 459.08, 25.0],
+  ["M9", 459.08, 59.0], ["M9", 459.08, 67.0], ["M9", 459.08, 75.0], ["M9", 459.08, 109.0], ["M9", 459.08, 117.0], ["M9", 459.08, 125.0],
+  ["M9", 509.08, 9.0], ["M9", 509.08, 17.0], ["M9", 509.08, 25.0], ["M9", 509.08, 59.0], ["M9", 509.08, 67.0], ["M9", 509.08, 75.0],
+  ["M9", 509.08, 109.0], ["M9", 509.08, 117.0], ["M9", 509.08, 125.0], ["M9", 559.08, 9.0], ["M9", 559.08, 17.0], ["M9", 559.08, 25.0],
+  ["M9", 559.08, 59.0], ["M9", 559.08, 67.0], ["M9", 559.08, 75.0], ["M9", 559.08, 109.0], ["M9", 559.08, 117.0], ["M9", 559.08, 125.0],
+]
