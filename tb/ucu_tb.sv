@@ -1310,6 +1310,30 @@ module ucu_tb;
     spill_ready_percent = 100;
     wait_idle(20000, "spills across a stream boundary");
 
+    // The spill buffer is full and spill_ready low, so a word of the first
+    // stream still waits in a bank queue when that stream's drain ends. The
+    // next stream's spill must not pass the first stream's end marker. The
+    // number of spills is swept across the buffer's capacity.
+    for (int spills = 250; spills <= 290; spills += 2) begin
+      logic [31:0] keys [LANES];
+      spill_ready_percent = 0;
+      for (int v = 0; v <= spills; v++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          keys[lane] = key_at(0, 5, 16'(v));
+        source[0].push_back(traffic.make_vector(keys, 8'h01, 1'b0));
+      end
+      source[0].push_back(traffic.empty_vector(1'b1));
+      for (int v = 0; v < 2; v++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          keys[lane] = key_at(1, 7, 16'(v));
+        source[0].push_back(traffic.make_vector(keys, 8'h01, 1'b0));
+      end
+      source[0].push_back(traffic.empty_vector(1'b1));
+      clk_cycles(spills + 1500);
+      spill_ready_percent = 100;
+      wait_idle(20000, "a stream behind a full spill buffer");
+    end
+
     // Every bank spills in every cycle while spill_ready is low
     for (int b = 0; b < BANKS; b++)
       index_of_bank[b] = traffic.below(ENTRIES);
@@ -2140,6 +2164,7 @@ module ucu_tb;
       "reset_both": watchdog_ns = 350000.0;
       "reset_fabric": watchdog_ns = 250000.0;
       "random": watchdog_ns = 150000.0;
+      "spill": watchdog_ns = 150000.0;
       default: watchdog_ns = 80000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
