@@ -8,7 +8,8 @@ SIM_PERIOD_NS ?= 1.176
 SIM_RTL := rtl/ucu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
            $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard macros/*.sv))
 SIM_BENCH := tb/ucu_ref_pkg.sv tb/ucu_tb.sv
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 SIM_BINARY := $(SIM_DIR)/obj/Vucu_tb
 
 SIM_RUNS := workload contention same_entry spill drain_backpressure masked ahb \
@@ -21,7 +22,7 @@ SIM_RUN_FLAGS = +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) +seed=$(SIM_
 
 $(SIM_BINARY): $(SIM_RTL) $(SIM_BENCH) tools/sim.mk
 	mkdir -p $(SIM_DIR)
-	poppy verilate $(SIM_BUILD_FLAGS) -Mdir $(SIM_DIR)/obj $(SIM_BENCH) $(SIM_RTL) -v $(SIM_CELLS) \
+	poppy verilate $(SIM_BUILD_FLAGS) -Mdir $(SIM_DIR)/obj $(SIM_BENCH) $(SIM_RTL) $(addprefix -v ,$(SIM_CELLS)) \
 	  > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; false; }
 
 .PHONY: sim sim-build $(addprefix sim-,$(SIM_RUNS))
