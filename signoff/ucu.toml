@@ -49,7 +49,8 @@ reason = "the core reset pin asserts asynchronously at the first two stages of i
 [[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
-reason = "the fabric reset is synchronous to hclk and reaches the core domain through a two-flop synchronizer, to hold the handshake idle"
+to = ["u_fabric_reset_sync.*"]
+reason = "the fabric reset is synchronous to hclk and reaches the core domain through a two-flop synchronizer, to hold the handshake idle; in the hclk domain it is the registers' own synchronous reset, timed as an AHB input"
 
 # Register port handshake
 [[crossing]]
@@ -133,3 +134,9 @@ sources.VSS = [
   ["M9", 509.08, 109.0], ["M9", 509.08, 117.0], ["M9", 509.08, 125.0], ["M9", 559.08, 9.0], ["M9", 559.08, 17.0], ["M9", 559.08, 25.0],
   ["M9", 559.08, 59.0], ["M9", 559.08, 67.0], ["M9", 559.08, 75.0], ["M9", 559.08, 109.0], ["M9", 559.08, 117.0], ["M9", 559.08, 125.0],
 ]
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["spill_data[63]"]
+reason = "bit 63 of a spill word is 0 by the word's format, and the end marker's data is 0 too"

@@ -33,6 +33,23 @@ module ucu_reset_sync (
     rst_n_sync <= delay;
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : rst_n_sync;
+  // Test-mode bypass
+  // It is built from kit cells, because synthesis wrote the mux as an OA222
+  // with a redundant term, through which rst_n reached the core's registers
+  // even with test_mode held at 0.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (rst_n_sync),
+    .Y  (rst_n_out)
+  );
 
 endmodule
