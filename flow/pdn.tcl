@@ -35,9 +35,10 @@ if {$level_kind eq "top"} {
 # SRAM supply pins are M4 bars across the macro. Each takes 3 mW, and fed
 # from the core's M5 straps alone the banks dropped 0.77% (VDD) and 0.94%
 # (VSS) against the slice's 0.5%, so M5 is denser over the macros, where no
-# signal needs it, and joins the M6 straps above.
+# signal needs it, and joins the M6 straps above. The straps keep the core's
+# 0.12 um width, because at 0.216 um their M4 via enclosures broke M4.W.3.
 define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeram_256x64} -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.264 -pitch 1.92 -offset 0.48
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.36 -pitch 0.96 -offset 0.48
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
