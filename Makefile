@@ -261,9 +261,9 @@ SIGNOFF_DIR := build/ci/signoff
 signoff_run = signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_DIR)/$(2)
 
 slice-bench:
-	$(call signoff_run,ucu_slice,ucu_slice_bench) --only lock,design,bench,mutants
+	$(call signoff_run,ucu_slice,ucu_slice_bench) --only lock,design,bench,coverage,mutants
 top-bench:
-	$(call signoff_run,ucu,ucu_bench) --only lock,design,bench,mutants
+	$(call signoff_run,ucu,ucu_bench) --only lock,design,bench,coverage,mutants
 
 slice-early: $(BUILD)/ucu_slice/3_2_detail_place.def
 	$(call signoff_run,ucu_slice,ucu_slice_early) --early $<

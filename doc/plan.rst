@@ -160,29 +160,31 @@ Scan is full scan on ``SDFHx*`` flops, with chains kept inside one clock domain 
 Floorplan
 ---------
 
-The outline is derived by the floorplan script from the synthesized area at 50% slice utilization, so that four slices, three channels and the north strip give a die four times as wide as tall. The figures below come from the first placement (``runs/``). Revision B keeps the slice width and moves the south edge north until the same cells fill 56% of the core, which takes 90.72 x 50/56 = 81.0 um of core height. Revision B has not been laid out yet, so its figures are derived, not measured.
+The slice's cells and banks take 5,674 um2 at the floorplan of the frozen netlist (3,427 um2 of cells and 2,247 um2 of banks, run r05). The bank row fixes the slice core at 129.60 um wide, so the core height follows from the utilization, on the 1.08 um outline grid. The core margins are 2.16 um at the south and 1.08 um elsewhere. Revision B moves the south edge north by the strip between the two heights, 9.72 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Revision A
-     - Revision B (derived)
-   * - Slice die
-     - 131.76 x 93.96 um
-     - 131.76 x 84.24 um
+     - Revision A, 50%
+     - Revision B, 56%
    * - Slice core
-     - 129.60 x 90.72 um
-     - 129.60 x 81.00 um
+     - 129.60 x 87.48 um (50.0%)
+     - 129.60 x 77.76 um (56.3%)
+   * - Slice die
+     - 131.76 x 90.72 um
+     - 131.76 x 81.00 um
    * - Channel between slices
      - 10.37 um
      - 10.37 um
    * - North strip (top logic and spill SRAMs)
      - 45 um
      - 45 um
-   * - Die
-     - 568.51 x 138.96 um
-     - 568.51 x 129.24 um
+   * - Unit die
+     - 568.51 x 135.72 um (4.19:1)
+     - 568.51 x 126.00 um (4.51:1)
+
+The layout of revision A in ``runs/`` still has the taller slice core of the first floorplan, 129.60 x 90.72 um (48.3%) in a 568.51 x 138.96 um die. That height came from holding the die at 4:1, and it moves to the 50% outline above when the outline joins the limits.
 
 In the slice the bank row sets the width. Each pair is two 8.36 um banks with a 15.102 um channel between their pin edges, 31.82 um in all, and four pairs with their backs abutted need 127.3 um of the 129.6 um core. The area alone would give a slightly narrower slice. The channel width is the one at which the mirrored banks' M4 pins line up with M3 tracks. At 15.12 um they did not, and the router left 1,699 violations at the pin edges.
 

@@ -6,20 +6,20 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 
 ## Status
 
-The design is **not signed off**. Revision A is built from RTL to GDS at both levels. The slice passes every sign-off check at its level (`SIGNOFF PASS`, run r04). The top's first whole sign-off run is recorded in `runs/`, and revision B is not laid out yet. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/` (table in `runs/runs.rst`).
+The design is **not signed off**. Revision A is built from RTL to GDS at both levels. The slice passes every sign-off check at its level (`SIGNOFF PASS`, runs r04 and r05). The top fails its static IR drop (11% against 2.5%), and its other misses of the first whole run were fixed (run r05). Revision B is not laid out yet. The RTL is frozen at commit `828fd06`: from there on an RTL change needs a reason from a report, a review or a failing test. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/` (table in `runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps setup uncertainty | 1.176 ns | slice setup +112.7 ps, hold +8.0 ps (sign-off); flat unit setup +38.9 ps at SS, hold +7.1 ps at FF | r04, r05 |
-| Insertion delay, clk port to every flop and SRAM | at most 600 ps | 526.9 ps at SS, flat | r05 |
-| Clock skew across the unit | at most 100 ps | 90.2 ps at SS, flat | r05 |
+| Core clock at SS, 5% OCV, 35 ps setup uncertainty | 1.176 ns | slice setup +111.4 ps, hold +8.1 ps (sign-off); flat unit setup +4.4 ps at SS, hold +2.8 ps at FF | r04, r05 |
+| Insertion delay, clk port to every flop and SRAM | at most 600 ps | 517.7 ps at SS, flat | r05 |
+| Clock skew across the unit | at most 100 ps | 95.4 ps at SS, flat | r05 |
 | Throughput | 1 vector per slice per cycle | 1.000 (`FIGURE vectors_per_cycle`) | r04 |
-| SLVT share of cells | at most 32% | 4.2% of the unit | r05 |
+| SLVT share of cells | at most 32% | 4.5% of the unit | r05 |
 | Slice utilization | 50% at floorplan (A), 56% (B) | A: 48.3% at floorplan, 56.0% routed; B not built | r01, r05 |
 | Outline | about 4:1 | 568.51 x 138.96 um (4.09) | r01 |
 | Channel between slices | at most 12 um | 10.37 um | r05 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% | r04 |
-| Placed cells | about 113,000 | 137,053 (4 x 25,942 + 33,285), of which 9,061 are the top's hold padding | r03 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 11.0% (open) | r04, r05 |
+| Placed cells | about 113,000 | 134,701 (4 x 25,935 + 30,961), the top's largely hold padding at the key inputs | r03, r05 |
 | SRAM macros | 36 | 36 (32 table banks, 4 spill SRAMs) | r01 |
 
 ## Using it
@@ -28,7 +28,7 @@ The required tools are the sign-off command `signoff`, the synthesis, layout, si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the testbench and its mutants on the RTL, the slice's flow with its equivalence proof, early sign-off of every level, and the floorplan check |
+| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, the slice's flow with its equivalence proof, early sign-off of every level, and the floorplan check |
 | `make slice-final`, `make top-final` | Synthesis and layout of one level to its final database and GDS |
 | `make checks` | The project's own checks on the final layouts: flat timing, insertion and skew, Vt mix, floorplan, scan flush, four-state reset |
 | `make signoff` | Rebuilds every level, runs the sign-off command on the slice and the top, then `make checks` |
