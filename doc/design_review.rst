@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before any RTL was written, and a
      - The top's 2.0% share of the IR-drop limit could not be met with one feed point a bump.
      - serious
      - Shares of 2.5% for the top and 0.5% for the slice, and each bump modelled as a 16 um pad on the M9 straps over the bank rows.
-     - Sign-off ``ir`` at both levels and both outlines (not yet run)
+     - Sign-off ``ir``: the slice passes at 0.31% (r04). The top reads 11.0% and is open (r05). Revision B is not run
    * - R8
      - A stream of one key held its run in every vector, so latency grew without bound.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed against the requirements before any RTL was written, and a
      - The 14 um bank-pair channel could not hold two spill queues besides the T0 and T1 logic.
      - serious
      - The spill queues sit north of the bank row beside the crossbar.
-     - First slice placement (``runs/``)
+     - First slice placement and routing (r02, r03)
    * - R10
      - Nine or ten banks no longer fit the 137 um slice.
      - serious
      - The bank row and outline are derived again for the chosen ``BANKS``.
-     - Trial synthesis record (``runs/``)
+     - Trial synthesis record (r01)
    * - R11
      - Counters in the ``hclk`` domain could not count an event in every core cycle.
      - minor
@@ -71,12 +71,12 @@ The plan was reviewed against the requirements before any RTL was written, and a
      - With ``scan_en`` held at 1 the flow timed no shift path through the clock gates.
      - minor
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and the sign-off modes hold them.
-     - Sign-off ``slack`` in mode ``shift`` (not yet run)
+     - Sign-off ``slack`` in mode ``shift`` at both levels, and flat shift timing (r05)
    * - R13
      - ``test_mode`` was free in ``func``, so the raw resets reached the registers in the crossing analysis.
      - minor
      - ``test_mode`` is 0 by case analysis in ``func``.
-     - Sign-off ``crossings`` (not yet run)
+     - Sign-off ``crossings`` at the top (r05)
    * - R14
      - The top's staging buffer took two vectors while its slice cleared its tables.
      - minor
@@ -116,14 +116,14 @@ The plan was reviewed against the requirements before any RTL was written, and a
      - With ``spill_ready`` low, a word of stream 1 waits in a bank queue while the drain finishes and stream 2 starts. Stream 2's spill in another bank then leaves either before stream 1's end marker or after it, and is counted in the wrong stream.
      - serious
      - After a last vector the slice accepts nothing until its drain has finished and its end marker has left the slice behind every bank queue.
-     - ``spill`` (next stream started while the previous stream's spills wait)
+     - ``spill``, which sweeps a stream's spill count across the spill buffer's capacity with ``spill_ready`` low and then starts a stream that spills in another bank; a mutant that opens the input before the marker has left fails it
    * - S2
      - Port budgets counted from a port clock without latency leave about 21 ps for clock-to-output on ``res_*``. Given the unit's own latency instead, setup closes but a port register clocked early changes its output before the neighbour, whose tree is balanced to 600 ps, has sampled it.
      - serious
      - Budgets count from the mean clock arrival at the unit's own registers, and output hold is checked against that arrival, so an early port register gets hold repair. A virtual clock at 600 ps would have given the outputs more time than the limits allow. The chip's tree must clock the unit's port early by its mean insertion delay, which the integration notes ask for and the Liberty views state.
-     - Sign-off ``slack`` and ``clocks`` (port registers within 5% of the mean), flat timing (not yet run)
+     - Sign-off ``slack`` and ``clocks`` (port registers within 5% of the mean) at both levels, flat timing (r05)
    * - S3
      - ``rst_n`` asserting asynchronously at a synchronizer drives registers with synchronous resets in the middle of a clock cycle, which can make ``hreadyout`` or a clock-gate enable metastable. Asserting through two flops instead let a cleared acknowledge toggle arrive before the reset.
      - serious
      - Each asynchronously cleared synchronizer is followed by two plain flops, so the reset asserts on clock edges too. The handshake is four-phase and acts only on a rising request, so a reset, which drives both lines to their idle level, can end a transfer early but never create one.
-     - ``reset_core``, ``reset_both``, sign-off ``crossings`` (not yet run)
+     - ``reset_core``, ``reset_both``, sign-off ``crossings`` at the top (r05), where the first run found the synchronizer's bypass built with a redundant term and the fix was checked

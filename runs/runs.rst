@@ -66,3 +66,45 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - -
      - 18,832
      - -
+   * - r03
+     - ``ucu_slice``
+     - GDS
+     - +52.7
+     - 0
+     - +5.9
+     - 3 gcell edges, free tracks
+     - 0 (router)
+     - 25,942
+     - 4,325
+   * - r03
+     - ``ucu``
+     - GDS
+     - -7.8 (flow only)
+     - -13.8
+     - +10.5
+     - 58 gcell edges, free tracks
+     - 0 (router)
+     - 33,285
+     - 4,442
+   * - r04
+     - ``ucu_slice``
+     - sign-off, PASS
+     - +111.4
+     - 0
+     - +8.1
+     - -
+     - 0 judged
+     - 25,935
+     - 4,284
+   * - r05
+     - ``ucu``
+     - sign-off, FAIL (ir)
+     - +38.9
+     - 0
+     - +10.0
+     - -
+     - 1,342 M4.W.3, fixed since
+     - 30,961
+     - 4,318
+
+Sign-off slack (r04, r05) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.
