@@ -28,6 +28,26 @@ The reset check found ``rst_n`` reaching the core's registers in ``func`` althou
 
 The M4.W.3 markers lay over the slices' banks. The slice's first fix for its own drop (r04) used 0.216 um M5 straps over the macros, whose M4 via enclosures have a width that the deck forbids. The slice's own run had drawn no window there. The straps now keep the core's 0.12 um width at a 0.96 um pitch, the slice's drop stays at 0.31%, and the deck passes on another draw of windows (``--seed 2``). ``levels`` failed only because the reset synchronizer, which the slice's file list also names, changed after the slice's run. The slice was run again on the final RTL and layout and gave ``SIGNOFF PASS ucu_slice: 28 passed``.
 
+Final run
+---------
+
+With the fixes in, the slice was run again (``SIGNOFF PASS ucu_slice: 28 passed``) and then the top, with its figures recorded:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 160 of the die's 798 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   PASS  goals        1 of 1 items passed
+   FAIL  ir           fail drop/VDD: 11.007 % (at most 2.5), 77 mV at gen_slice[3].u_slice (497.448, 46.257)
+                      fail drop/VSS: 9.5747 % (at most 2.5), 67 mV at gen_slice[0].u_slice (71.064, 45.873)
+   figures: bench_vectors_per_cycle=1 synth_cells=15525 cell_area_um2=4167.4 power_mw=309.52
+            setup_slack_ns=0.016888 hold_slack_ns=0.009627 exceptions=12 excepted_endpoints=186
+   SIGNOFF FAIL ucu (not signed off): 28 passed; failed: ir
+
+The run read the pending list before the drop's row was added to it, so the drop shows as FAIL rather than OPEN.
+
 Drop at the top
 ---------------
 
@@ -36,7 +56,7 @@ The drop is 11.0% on VDD and 9.6% on VSS, against the top's 2.5%. Power is 310 m
 The project's own checks
 ------------------------
 
-``make checks`` on the layout of this run: flat timing with both levels' netlists and parasitics, the four slices by instance, and the unit's insertion delay, skew, Vt mix, floorplan, scan flush and four-state reset check. Its figures are in ``build/checks`` and summarized in the README.
+``make checks`` passed on the layout of the final run: flat ``func`` setup +4.4 ps at SS and hold +2.8 ps at FF, ``shift`` setup +852.1 ps and hold +3.2 ps, with both levels' netlists and parasitics and the four slices by instance; ``clk`` insertion 517.7 ps and skew 95.4 ps at SS over every flop and SRAM clock pin, ``hclk`` 81.8 ps and 3.8 ps; SLVT 4.5% of the unit's 134,701 cells; the floorplan check clean; all ten scan chains flushed; and no control output unknown after the minimum resets, on the RTL and on the flat netlist.
 
 What was not run
 ----------------

@@ -96,15 +96,25 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - 0 judged
      - 25,935
      - 4,284
-   * - r05
+   * - r05, first
      - ``ucu``
-     - sign-off, FAIL (ir)
+     - sign-off, FAIL
      - +38.9
      - 0
      - +10.0
      - -
-     - 1,342 M4.W.3, fixed since
-     - 30,961
+     - 1,342 M4.W.3
+     - -
      - 4,318
+   * - r05, final
+     - ``ucu``
+     - sign-off, FAIL (ir)
+     - +16.9
+     - 0
+     - +9.6
+     - -
+     - 0 judged
+     - 30,961
+     - 4,167
 
 Sign-off slack (r04, r05) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.

@@ -6,11 +6,11 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 
 ## Status
 
-The design is **not signed off**. Revision A is built from RTL to GDS at both levels. The slice passes every sign-off check at its level (`SIGNOFF PASS`, runs r04 and r05). The top fails its static IR drop (11% against 2.5%), and its other misses of the first whole run were fixed (run r05). Revision B is not laid out yet. The RTL is frozen at commit `828fd06`: from there on an RTL change needs a reason from a report, a review or a failing test. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/` (table in `runs/runs.rst`).
+The design is **not signed off**. Revision A is built from RTL to GDS at both levels. The slice passes every sign-off check at its level (`SIGNOFF PASS`, runs r04 and r05). The top passes every other check but fails its static IR drop (11.0% against 2.5%, run r05). Revision B is not laid out yet. The RTL is frozen at commit `828fd06`: from there on an RTL change needs a reason from a report, a review or a failing test. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/` (table in `runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps setup uncertainty | 1.176 ns | slice setup +111.4 ps, hold +8.1 ps (sign-off); flat unit setup +4.4 ps at SS, hold +2.8 ps at FF | r04, r05 |
+| Core clock at SS, 5% OCV, 35 ps setup uncertainty | 1.176 ns | sign-off: slice setup +111.4 ps, hold +8.1 ps; top setup +16.9 ps, hold +9.6 ps. Flat unit setup +4.4 ps at SS, hold +2.8 ps at FF | r04, r05 |
 | Insertion delay, clk port to every flop and SRAM | at most 600 ps | 517.7 ps at SS, flat | r05 |
 | Clock skew across the unit | at most 100 ps | 95.4 ps at SS, flat | r05 |
 | Throughput | 1 vector per slice per cycle | 1.000 (`FIGURE vectors_per_cycle`) | r04 |
