@@ -72,3 +72,9 @@ macro_mw = { fakeram_256x64 = 3.0 }
 [[goal]]
 figure = "bench_vectors_per_cycle"
 min = 1.0
+
+# Outline, revision A unit die: 568.51 x 135.72 um, four slices at 50% utilization, 10.37 um channels and a 45 um north strip
+[[goal]]
+figure = "die_area_um2"
+min = 75615.0
+max = 78701.0

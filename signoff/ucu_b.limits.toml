@@ -72,3 +72,9 @@ macro_mw = { fakeram_256x64 = 3.0 }
 [[goal]]
 figure = "bench_vectors_per_cycle"
 min = 1.0
+
+# Outline, revision B unit die: the revision A die with its south edge 9.72 um further north, 568.51 x 126.00 um
+[[goal]]
+figure = "die_area_um2"
+min = 70200.0
+max = 73065.0

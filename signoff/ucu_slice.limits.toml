@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
+
+# Outline, revision A slice die: 131.76 x 90.72 um, cells and banks at 50% of the core at floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 11834.0
+max = 12073.0

@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
+
+# Outline, revision B slice die: 131.76 x 81.00 um, cells and banks at 56% of the core at floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 10566.0
+max = 10779.0
