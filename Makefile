@@ -19,7 +19,7 @@ BUILD := build/flow
 
 .PHONY: all ci synth slice-synth top-synth slice-place top-place slice-views slice-check top-check \
         slice-place-check top-place-check check-selftest slice-equiv slice-bench top-bench \
-        slice-early top-early slice-b-early top-b-early versions clean FORCE
+        slice-early top-early slice-b-early top-b-early slice-b-views versions clean FORCE
 
 all: slice-place top-place
 
@@ -70,7 +70,14 @@ RTL_ucu = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 
 # The layout flow reads each level's constraints without a mode file, so
 # scan_en stays free. They source the sign-off helper for their port budgets.
-sdc_for = constraints/$(1).sdc
+sdc_for = constraints/$(call base_level,$(1)).sdc
+
+# Outline revision B: the levels of A with a _b suffix, the same netlists,
+# and A's final layouts as references for pins and scan chains
+base_level = $(patsubst %_b,%,$(1))
+A_LEVELS := ucu_slice ucu
+B_LEVELS := ucu_slice_b ucu_b
+LEVELS := $(A_LEVELS) $(B_LEVELS)
 export SDC_HELPER_DIR := /opt/signoff
 
 # The top reads the slice as a hardened block: its abstract and its timing
@@ -79,6 +86,7 @@ SLICE_VIEW ?= liberty
 SLICE_VIEWS := $(BUILD)/ucu_slice/views
 SLICE_LEF := $(SLICE_VIEWS)/ucu_slice.lef
 SLICE_LIB_SLOW := $(SLICE_VIEWS)/ucu_slice_slow.lib
+SLICE_VIEWS_B := $(BUILD)/ucu_slice_b/views
 ifeq ($(SLICE_VIEW),box)
 synth_inputs_ucu := rtl/slice/ucu_slice.sv
 synth_boxes_ucu := ucu_slice
@@ -96,6 +104,13 @@ synth_kept_ucu_slice :=
 
 block_lefs_ucu := $(SLICE_LEF)
 block_libs_ucu := $(SLICE_LIB_SLOW)
+block_lefs_ucu_b := $(SLICE_VIEWS_B)/ucu_slice.lef
+block_libs_ucu_b := $(SLICE_VIEWS_B)/ucu_slice_slow.lib
+
+# B's references: A's final pins and its scan chains
+reference_ucu_slice_b := ucu_slice
+reference_ucu_b := ucu
+reference_files = $(if $(reference_$(1)),$(addprefix $(BUILD)/$(reference_$(1))/reports/,pins.txt scan_order.txt))
 
 # Content stamps: a stage runs again when the md5 sums of its inputs, or
 # its settings, differ from those of its last run, whatever the file dates
@@ -125,6 +140,10 @@ endef
 
 $(foreach level,ucu_slice ucu,$(eval $(call synth_level,$(level))))
 
+# B lays out A's netlists
+$(foreach level,$(B_LEVELS),$(eval $(BUILD)/$(level)/1_synth.v: $(BUILD)/$(call base_level,$(level))/1_synth.v ; \
+  @mkdir -p $$(@D) && cp $$< $$@))
+
 # Layout stages, each with its own script, database and DEF
 STAGES := 2_1_floorplan 2_2_pdn 2_3_taps 2_4_scan 3_1_global_place 3_2_detail_place
 input_2_1_floorplan := 1_synth.v
@@ -141,14 +160,15 @@ script_3_1_global_place := flow/global_place.tcl
 script_3_2_detail_place := flow/detail_place.tcl
 
 # layout_env LEVEL,STAGE,INPUT
-layout_env = DESIGN_NAME=$(1) STAGE=$(2) INPUT=$(3) FLOW_DIR=flow LEVEL_CFG=flow/$(1).cfg.tcl \
+layout_env = DESIGN_NAME=$(call base_level,$(1)) STAGE=$(2) INPUT=$(3) FLOW_DIR=flow LEVEL_CFG=flow/$(1).cfg.tcl \
   RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_for,$(1)) \
-  BLOCK_LEFS="$(block_lefs_$(1))" BLOCK_LIBS_SLOW="$(block_libs_$(1))"
+  BLOCK_LEFS="$(block_lefs_$(1))" BLOCK_LIBS_SLOW="$(block_libs_$(1))" \
+  REFERENCE_DIR=$(if $(reference_$(1)),$(BUILD)/$(reference_$(1)))
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(DONT_USE_CELLS)
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(input_$(2)) $(script_$(2)) flow/load.tcl flow/$(1).cfg.tcl \
-  $(call sdc_for,$(1)) $(MACRO_LEFS) $(MACRO_LIBS) $(block_lefs_$(1)) $(block_libs_$(1)) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(input_$(2)) $(script_$(2)) flow/load.tcl $(cfg_files_$(1)) \
+  $(call sdc_for,$(1)) $(MACRO_LEFS) $(MACRO_LIBS) $(block_lefs_$(1)) $(block_libs_$(1)) $(call reference_files,$(1)) FORCE
 	$$(write_stamp)
 
 $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).stamp
@@ -157,10 +177,19 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).stamp
 	$$(call layout_run,$(script_$(2)),$(BUILD)/$(1)/logs/$(2).log)
 endef
 
-$(foreach level,ucu_slice ucu,$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+cfg_files_ucu_slice := flow/ucu_slice.cfg.tcl
+cfg_files_ucu := flow/ucu.cfg.tcl
+cfg_files_ucu_slice_b := flow/ucu_slice_b.cfg.tcl flow/ucu_slice.cfg.tcl
+cfg_files_ucu_b := flow/ucu_b.cfg.tcl flow/ucu.cfg.tcl
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
 # Clock tree, routing, final layout and GDS
 include flow/backend.mk
+
+# Hand-off views, and the pin comparison of the two revisions
+include flow/handoff.mk
+include checks/pins.mk
 
 # Floorplan check on a stage's DEF
 floorplan_check = python3 checks/floorplan_check.py --def $(1) --cfg flow/$(2).cfg.tcl \
@@ -175,32 +204,36 @@ $(BUILD)/$(1)/images/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl
 	@test -s $$@
 endef
 
-$(foreach level,ucu_slice ucu,$(eval $(call picture,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call picture,$(level))))
 
 # Views of the placed slice for the top: an abstract, and a timing model
 # per corner, each written in a session of its own from constraints
 # without driving cells
 SLICE_VIEW_SOURCE ?= 3_2_detail_place
-$(SLICE_VIEWS)/ucu_slice_views.sdc: $(call sdc_for,ucu_slice) FORCE
-	@mkdir -p $(@D)
-	@grep -v 'set_driving_cell' $< > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+define slice_views
+$(BUILD)/$(1)/views/ucu_slice_views.sdc: $(call sdc_for,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@grep -v 'set_driving_cell' $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
-$(SLICE_VIEWS)/views.stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST)
-$(SLICE_VIEWS)/views.stamp: $(BUILD)/ucu_slice/$(SLICE_VIEW_SOURCE).odb $(SLICE_VIEWS)/ucu_slice_views.sdc \
-  flow/abstract.tcl flow/timing_model.tcl flow/load.tcl flow/ucu_slice.cfg.tcl $(MACRO_LIBS) FORCE
-	$(write_stamp)
+$(BUILD)/$(1)/views/views.stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST)
+$(BUILD)/$(1)/views/views.stamp: $(BUILD)/$(1)/$(SLICE_VIEW_SOURCE).odb $(BUILD)/$(1)/views/ucu_slice_views.sdc \
+  flow/abstract.tcl flow/timing_model.tcl flow/load.tcl $(cfg_files_$(1)) $(MACRO_LIBS) FORCE
+	$$(write_stamp)
 
-$(SLICE_LEF): $(SLICE_VIEWS)/views.stamp
-	@mkdir -p $(BUILD)/ucu_slice/logs
-	$(call layout_env,ucu_slice,views,$(BUILD)/ucu_slice/$(SLICE_VIEW_SOURCE).odb) VIEW_FILE=$@ \
-	$(call layout_run,flow/abstract.tcl,$(BUILD)/ucu_slice/logs/abstract.log)
+$(BUILD)/$(1)/views/ucu_slice.lef: $(BUILD)/$(1)/views/views.stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(call layout_env,$(1),views,$(BUILD)/$(1)/$(SLICE_VIEW_SOURCE).odb) VIEW_FILE=$$@ \
+	$(call layout_run,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract.log)
 
-$(SLICE_VIEWS)/ucu_slice_%.lib: $(SLICE_VIEWS)/views.stamp
-	@mkdir -p $(BUILD)/ucu_slice/logs
-	$(call layout_env,ucu_slice,views,$(BUILD)/ucu_slice/$(SLICE_VIEW_SOURCE).odb) \
-	VIEW_FILE=$@ VIEW_CORNER=$* SDC_FILE=$(SLICE_VIEWS)/ucu_slice_views.sdc \
-	$(call layout_run,flow/timing_model.tcl,$(BUILD)/ucu_slice/logs/timing_model_$*.log)
+$(BUILD)/$(1)/views/ucu_slice_%.lib: $(BUILD)/$(1)/views/views.stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(call layout_env,$(1),views,$(BUILD)/$(1)/$(SLICE_VIEW_SOURCE).odb) \
+	VIEW_FILE=$$@ VIEW_CORNER=$$* SDC_FILE=$(BUILD)/$(1)/views/ucu_slice_views.sdc \
+	$(call layout_run,flow/timing_model.tcl,$(BUILD)/$(1)/logs/timing_model_$$*.log)
+endef
+
+$(foreach level,ucu_slice ucu_slice_b,$(eval $(call slice_views,$(level))))
 
 # Short names
 slice-synth: $(BUILD)/ucu_slice/1_synth.v
@@ -219,6 +252,7 @@ top-place: $(BUILD)/ucu/3_2_detail_place.odb $(BUILD)/ucu/images/3_2_detail_plac
 
 slice-views: $(SLICE_LEF) $(SLICE_VIEWS)/ucu_slice_slow.lib $(SLICE_VIEWS)/ucu_slice_typical.lib \
   $(SLICE_VIEWS)/ucu_slice_fast.lib
+slice-b-views: $(addprefix $(SLICE_VIEWS_B)/ucu_slice,.lef _slow.lib _typical.lib _fast.lib)
 
 slice-check: $(BUILD)/ucu_slice/2_1_floorplan.def
 	$(call floorplan_check,$<,ucu_slice)

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -17,6 +18,10 @@ def read_settings(path):
     with open(path) as handle:
         for line in handle:
             if not statement and line.lstrip().startswith("#"):
+                continue
+            included = re.match(r"^\s*source\s+\[file dirname \[info script\]\]/(\S+)\s*$", line)
+            if not statement and included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
                 continue
             statement += line
             if statement.count("{") > statement.count("}"):
@@ -339,9 +344,10 @@ def main():
                 low_x, high_x = blocks[middle - 1][3][2], blocks[middle][3][0]
                 if not low_x <= centre_x <= high_x:
                     wrong.append("%s outside the centre channel" % name)
-            if edge in ("left", "right") and "revision_b_cut" in settings:
-                if centre_y < die[1] + settings["revision_b_cut"]:
-                    wrong.append("%s below the part of the edge that revision B keeps" % name)
+            if edge in ("left", "right") and kind == "top":
+                slices_top = max(box[3] for _, _, _, box in blocks) if blocks else die[3]
+                if centre_y < slices_top:
+                    wrong.append("%s beside a slice, below the strip that both revisions keep" % name)
             break
         else:
             wrong.append("%s matches no side" % name)

@@ -15,10 +15,11 @@ script_6_final := flow/finish.tcl
 # reads the slice's fast view too
 SLICE_LIB_FAST := $(SLICE_VIEWS)/ucu_slice_fast.lib
 block_libs_fast_ucu := $(SLICE_LIB_FAST)
+block_libs_fast_ucu_b := $(SLICE_VIEWS_B)/ucu_slice_fast.lib
 
 define backend_stage
 $(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_FAST) $(DONT_USE_CELLS)
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(input_$(2)) $(script_$(2)) flow/load.tcl flow/corners.tcl flow/$(1).cfg.tcl \
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(input_$(2)) $(script_$(2)) flow/load.tcl flow/corners.tcl $(cfg_files_$(1)) \
   $(call sdc_for,$(1)) $(MACRO_LEFS) $(MACRO_LIBS) $(block_lefs_$(1)) $(block_libs_$(1)) $(block_libs_fast_$(1)) FORCE
 	$$(write_stamp)
 
@@ -29,10 +30,10 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).stamp
 	@grep -E '^($(2)|cts|route|finish):' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
-$(foreach level,ucu_slice ucu,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(level),$(stage)))))
 
 # The final netlist comes with the final database
-$(foreach level,ucu_slice ucu,$(eval $(BUILD)/$(level)/6_final.v: $(BUILD)/$(level)/6_final.odb))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.v: $(BUILD)/$(level)/6_final.odb))
 
 # GDS: the final DEF streamed with the kit's layer map, each cell's layout
 # merged in as an instance. The technology file lists the LEFs by paths
@@ -43,10 +44,15 @@ CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 gds_empty_ucu_slice := fakeregfile_128x64
 gds_empty_ucu := fakeregfile_128x64|fakeram_256x64
 block_gds_ucu := $(BUILD)/ucu_slice/6_final.gds
+gds_empty_ucu_slice_b := $(gds_empty_ucu_slice)
+gds_empty_ucu_b := $(gds_empty_ucu)
+block_gds_ucu_b := $(BUILD)/ucu_slice_b/6_final.gds
 
+# The copy writes no time stamps, so that equal layouts give equal files
 $(GDS_DIR)/def2stream.py: $(FLOW_HOME)/util/def2stream.py
 	@mkdir -p $(@D)
-	cp $< $@
+	sed 's/^\( *\)top_only_layout.write(out_file)$$/\1options = pya.SaveLayoutOptions(); options.gds2_write_timestamps = False; top_only_layout.write(out_file, options)/' $< > $@
+	grep -q 'gds2_write_timestamps = False' $@
 
 define gds_level
 $(BUILD)/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(block_lefs_$(1))
@@ -56,16 +62,16 @@ $(BUILD)/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/klayout.lyt $(GDS_DIR)/def2stream.py $(CELL_GDS) $(block_gds_$(1))
 	@mkdir -p $(BUILD)/$(1)/logs
-	$$(call gds_run,$(GDS_DIR)/def2stream.py,$(BUILD)/$(1)/klayout.lyt,$(BUILD)/$(1)/6_final.def,$(1),\
+	$$(call gds_run,$(GDS_DIR)/def2stream.py,$(BUILD)/$(1)/klayout.lyt,$(BUILD)/$(1)/6_final.def,$(call base_level,$(1)),\
 	  $(CELL_GDS) $(block_gds_$(1)),$$(@:.gds=.new.gds),^($(gds_empty_$(1)))$$$$,$(BUILD)/$(1)/logs/6_final_gds.log)
 	mv -f $$(@:.gds=.new.gds) $$@
 	@grep -E 'ERROR|WARNING' $(BUILD)/$(1)/logs/6_final_gds.log || true
 endef
 
-$(foreach level,ucu_slice ucu,$(eval $(call gds_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call gds_level,$(level))))
 
 # Pictures of the routed levels, kept with the runs
-.SECONDARY: $(BUILD)/ucu_slice/images/5_2_route.png $(BUILD)/ucu/images/5_2_route.png
+.SECONDARY: $(LEVELS:%=$(BUILD)/%/images/5_2_route.png)
 runs/img/%_route.png: $(BUILD)/%/images/5_2_route.png
 	cp $< $@
 
@@ -78,6 +84,15 @@ top-cts: $(BUILD)/ucu/4_cts.odb
 top-groute: $(BUILD)/ucu/5_1_global_route.odb
 top-route: $(BUILD)/ucu/5_2_route.odb runs/img/ucu_route.png
 top-final: $(BUILD)/ucu/6_final.odb $(BUILD)/ucu/6_final.v $(BUILD)/ucu/6_final.gds
+
+# Revision B
+.PHONY: slice-b-place top-b-place slice-b-route top-b-route slice-b-final top-b-final
+slice-b-place: $(BUILD)/ucu_slice_b/3_2_detail_place.odb
+top-b-place: $(BUILD)/ucu_b/3_2_detail_place.odb
+slice-b-route: $(BUILD)/ucu_slice_b/5_2_route.odb runs/img/ucu_slice_b_route.png
+top-b-route: $(BUILD)/ucu_b/5_2_route.odb runs/img/ucu_b_route.png
+slice-b-final: $(BUILD)/ucu_slice_b/6_final.odb $(BUILD)/ucu_slice_b/6_final.v $(BUILD)/ucu_slice_b/6_final.gds
+top-b-final: $(BUILD)/ucu_b/6_final.odb $(BUILD)/ucu_b/6_final.v $(BUILD)/ucu_b/6_final.gds
 
 # The top reads the views of the routed slice
 SLICE_VIEW_SOURCE ?= 6_final

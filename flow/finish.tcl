@@ -31,6 +31,23 @@ check_routed_endpoints
 save_stage
 write_verilog $results/$stage.v
 
+# Outline and signal pins, for the other outline revision
+set report [open $results/reports/pins.txt w]
+foreach {kind box} [list die [$block getDieArea] core [$block getCoreArea]] {
+  puts $report "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $report "pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+close $report
+
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_corners
 set report $results/reports/${stage}_clock.txt

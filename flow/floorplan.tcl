@@ -50,18 +50,11 @@ if {$level_kind eq "slice"} {
   set groups [expr {($bank_count + 1) / 2}]
   set row_width [expr {($bank_count / 2) * $pair_width + ($bank_count % 2) * $bank_width}]
 
-  # Core height and width from the area at the target utilization, such
-  # that the unit's die keeps its aspect
+  # The bank row sets the core's width. The height follows from the area
+  # at the target utilization, to the nearest step of the outline grid.
   set needed [expr {$placed_area / $core_utilization}]
-  set slope [expr {double($unit_aspect) / $unit_slices}]
-  set offset [expr {($unit_aspect * ($margin_bottom + $margin_top + $unit_north_strip) \
-    - ($unit_slices - 1) * $unit_channel - 2 * $unit_edge) / $unit_slices - $margin_left - $margin_right}]
-  set core_height [grid_up [expr {(-$offset + sqrt($offset * $offset + 4 * $slope * $needed)) / (2 * $slope)}]]
-  set core_width [grid_up [expr {$slope * $core_height + $offset}]]
-  if {$core_width < $row_width + 2} {
-    puts "floorplan: the bank row needs [format %.2f $row_width] um, so the slice grows"
-    set core_width [grid_up [expr {$row_width + 2}]]
-  }
+  set core_width [grid_up [expr {$row_width + 2}]]
+  set core_height [expr {round($needed / $core_width / $outline_grid) * $outline_grid}]
 } else {
   # Slices in a row from west to east by index, with the strip above them
   proc place_up {value} {
@@ -93,10 +86,48 @@ if {$level_kind eq "slice"} {
 
 set die_width [expr {$margin_left + $core_width + $margin_right}]
 set die_height [expr {$margin_bottom + $core_height + $margin_top}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_left $margin_bottom [expr {$margin_left + $core_width}] [expr {$margin_bottom + $core_height}]] \
+
+# The top of the other revision keeps the reference's frame, so its north,
+# east and west pins keep their coordinates and its south edge moves north
+set reference [reference_layout]
+set die_y0 0.0
+if {$level_kind eq "top" && [dict size $reference]} {
+  set die_y0 [expr {[um [lindex [dict get $reference die] 3]] - $die_height}]
+}
+initialize_floorplan -die_area [list 0 $die_y0 $die_width [expr {$die_y0 + $die_height}]] \
+  -core_area [list $margin_left [expr {$die_y0 + $margin_bottom}] [expr {$margin_left + $core_width}] \
+    [expr {$die_y0 + $margin_bottom + $core_height}]] \
   -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# make_tracks counts from the die's corner. In a moved frame the tracks
+# start again from the reference's origin, so pins stay on them.
+if {$die_y0 != 0} {
+  set y0 [expr {round($die_y0 * $dbu)}]
+  set y1 [[$block getDieArea] yMax]
+  foreach grid [$block getTrackGrids] {
+    set patterns {}
+    for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+      lassign [$grid getGridPatternY $index] origin count step
+      set first [expr {$origin - $y0 + int(ceil(double($y0 - ($origin - $y0)) / $step)) * $step}]
+      lappend patterns [list $first [expr {($y1 - $first) / $step + 1}] $step]
+    }
+    set columns {}
+    for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+      lappend columns [$grid getGridPatternX $index]
+    }
+    set layer [$grid getTechLayer]
+    odb::dbTrackGrid_destroy $grid
+    set grid [odb::dbTrackGrid_create $block $layer]
+    foreach column $columns {
+      $grid addGridPatternX {*}$column
+    }
+    foreach pattern $patterns {
+      $grid addGridPatternY {*}$pattern
+    }
+  }
+  puts [format "floorplan: die from y = %.3f um, tracks on the reference's grid" $die_y0]
+}
 
 # Macros
 if {$level_kind eq "slice"} {
@@ -124,7 +155,7 @@ if {$level_kind eq "top"} {
   set x $first_x
   foreach slice $slices {
     lassign $slice index name inst
-    place_macro -macro_name $name -location [list $x 0] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $die_y0] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     set x [expr {$x + $slice_step}]
   }
@@ -188,6 +219,36 @@ proc span {edge kind match} {
   return "*"
 }
 
+# The other revision copies the reference's pin shapes: each keeps its
+# distance from the north edge, or lies on the south edge where it did
+if {[dict size $reference]} {
+  lassign [dict get $reference die] ref_x0 ref_y0 ref_x1 ref_y1
+  set box [$block getDieArea]
+  set shift [expr {[$box yMax] - $ref_y1}]
+  set copied {}
+  foreach pin [dict get $reference pins] {
+    lassign $pin name layer x0 y0 x1 y1
+    if {$y0 == $ref_y0} {
+      set y1 [expr {[$box yMin] + $y1 - $y0}]
+      set y0 [$box yMin]
+    } else {
+      set y0 [expr {$y0 + $shift}]
+      set y1 [expr {$y1 + $shift}]
+    }
+    set bterm [$block findBTerm $name]
+    if {$name ni $copied} {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      lappend copied $name
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+  }
+  set pin_sides {}
+}
+
 set taken [list $clock_port]
 set groups [dict create]
 foreach side $pin_sides {
@@ -208,7 +269,9 @@ foreach side $pin_sides {
 dict for {region names} $groups {
   set_io_pin_constraint -pin_names $names -region $region
 }
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+if {![dict size $reference]} {
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+}
 
 # Report
 set report [open $results/reports/floorplan.txt w]

@@ -96,6 +96,17 @@ if {[llength $strays]} {
 # at each band
 set band [expr {round($scan_band * $dbu)}]
 set report [open $results/reports/scan_chains.txt w]
+set order [open $results/reports/scan_order.txt w]
+
+# The other outline revision keeps the chains of the reference layout
+set reference_order {}
+if {[info exists ::env(REFERENCE_DIR)] && $::env(REFERENCE_DIR) ne ""} {
+  set file [open $::env(REFERENCE_DIR)/reports/scan_order.txt]
+  while {[gets $file line] >= 0} {
+    dict lappend reference_order [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+}
 dict for {clock chains} $chains_of {
   set flops [lsort -integer -index 0 [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]]
   set per_chain [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
@@ -111,6 +122,16 @@ dict for {clock chains} $chains_of {
       lappend ordered [list $row $key $inst]
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+    if {[dict size $reference_order]} {
+      set ordered {}
+      foreach name [dict get $reference_order $chain] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "scan: $name of the reference chain $chain is not in this netlist"
+        }
+        lappend ordered [list 0 0 $inst]
+      }
+    }
 
     # A synchronizer's first stage never ends a chain
     for {set last [expr {[llength $ordered] - 1}]} {$last > 0} {incr last -1} {
@@ -132,6 +153,7 @@ dict for {clock chains} $chains_of {
       set inst [lindex $item 2]
       [$inst findITerm SI] connect $previous
       set previous [net_of [$inst findITerm QN]]
+      puts $order [list $chain [$inst getName]]
     }
     drive_port "${scan_out_port}\[$chain\]" $previous
     if {[llength $ordered]} {
@@ -142,6 +164,7 @@ dict for {clock chains} $chains_of {
   }
 }
 close $report
+close $order
 puts [read [open $results/reports/scan_chains.txt]]
 
 estimate_parasitics -placement

@@ -35,6 +35,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Outline and pins of the reference layout, for the other outline revision
+proc reference_layout {} {
+  if {![info exists ::env(REFERENCE_DIR)] || $::env(REFERENCE_DIR) eq ""} {
+    return {}
+  }
+  set layout [dict create pins {}]
+  set file [open $::env(REFERENCE_DIR)/reports/pins.txt]
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq "pin"} {
+      dict lappend layout pins [lrange $line 1 end]
+    } else {
+      dict set layout [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+  return $layout
+}
+
 proc save_stage {} {
   global results stage
   write_db $results/$stage.odb

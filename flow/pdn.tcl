@@ -6,12 +6,23 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# In a moved frame the horizontal straps keep the reference's coordinates
+set die_y0 [expr {double([[$block getDieArea] yMin]) / $dbu}]
+proc frame_offset {layer offset pitch} {
+  global die_y0
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] ne "HORIZONTAL"} {
+    return $offset
+  }
+  set moved [expr {fmod($offset - $die_y0, $pitch)}]
+  return [expr {$moved < 0 ? $moved + $pitch : $moved}]
+}
+
 # Rails on M1 and M2 under every row, straps on M5 and M6
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [frame_offset M6 0.513 5.4]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -20,16 +31,23 @@ if {$level_kind eq "top"} {
   # Mesh on M7 to M9 over the whole die. The via pitches keep the cuts
   # apart as the kit's rules ask: pdngen's default arrays put V6 cuts 34 nm
   # apart, and V8 arrays break the GDS check.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 27.0 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 8.0
+  foreach {layer width spacing pitch offset} $mesh {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+      -offset [frame_offset $layer $offset $pitch]
+  }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # The slices' supply pins are their M6 straps, reached from the M7 straps
+  # The slices' supply pins are their M6 straps, reached from M7 straps
   define_pdn_grid -name slices -macro -cells $slice_macro -voltage_domains CORE -grid_over_pg_pins
+  foreach {layer width spacing pitch offset} $slice_mesh {
+    add_pdn_stripe -grid slices -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+  if {[llength $slice_mesh]} {
+    add_pdn_connect -grid slices -layers {M7 M8}
+  }
 }
 
 # SRAM supply pins are M4 bars across the macro. Each takes 3 mW, and fed

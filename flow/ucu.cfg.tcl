@@ -17,9 +17,6 @@ set unit_edge 5.0
 set unit_north_strip 45.0
 set max_slice_lift 0.5
 
-# Revision B moves the south edge north by this much; pins on the west and
-# east edges stay above it
-set revision_b_cut 11.0
 
 # Blocks and macros
 set slice_macro ucu_slice
@@ -44,6 +41,18 @@ set max_routing_layer M7
 # Power grid
 set grid_pin_layer M9
 set grid_top_layer M9
+
+# Supply mesh above M6: layer, width, spacing, pitch and offset of each net's
+# straps. The M9 straps lie under the processor's bumps, one a rail every
+# 50 um, at x = 12.28 um (VDD) and 9.08 um (VSS) and steps of 50 um.
+set mesh {
+  M7 0.544 0.544 10.8 2.0
+  M8 2.0 1.125 6.25 2.0
+  M9 2.0 1.125 6.25 8.0
+}
+# Extra straps over the slices, with V6 arrays at every crossing of the
+# slices' M6 straps
+set slice_mesh {M7 0.544 0.536 2.16 0.3}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -74,14 +83,23 @@ set clock_cluster_size 30
 set tree_macro_pins {fakeram_256x64 {clk}}
 set tree_macro_buffer BUFx12f_ASAP7_75t_R
 
+# Clock gates of the key-input staging registers, moved up the tree until
+# their registers lead the mean by the first figure (ps), and back down a
+# level if they lead it by more than the second
+set early_gates {gen_slice*.u_staging.u_*_gate.u_icg}
+set early_gate_lead 20
+set early_gate_window 30
+set delay_input_ports {key*}
+set delay_input_cell HB4xp67_ASAP7_75t_R
+
 # Repair after the tree (ps)
 set setup_margin 20
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-# The top's registers sit deep in a tree balanced to the slices' registers,
-# and their input ports' hold counts from the mean arrival, so hold repair
-# needs more buffers than the default share of a fifth of the cells
-set hold_buffer_percent 40
+# With the staging registers clocked ahead of the mean and delay cells as the
+# key input buffers, hold repair needs under 5% of the cells, mostly on scan
+# paths from the staging registers, so the default share of a fifth stands
+set hold_buffer_percent 20
 
 # M8 and M9 carry only the supply mesh, and the platform gives them no
 # resistance, which stops the grid's drop analysis. These are the extraction

@@ -66,6 +66,8 @@ set clock_max_skew 30
 set clock_cluster_size 30
 set tree_macro_pins {fakeregfile_128x64 {rclk wclk}}
 set tree_macro_buffer BUFx12f_ASAP7_75t_R
+set delay_input_ports {}
+set delay_input_cell HB3xp67_ASAP7_75t_R
 
 # Repair after the tree (ps)
 set setup_margin 20
