@@ -1147,7 +1147,7 @@ module ucu_tb;
     // A run carried into the next vector leaves its own vector's bank counts,
     // so it costs no pass. Each vector's largest key is the next one's
     // smallest: first with 2 to 8 keys in distinct banks (one cycle a vector),
-    // then with five keys on one bank (four passes a vector).
+    // then with five keys on one bank (four passes a vector), each bank in turn.
     begin
       int costs [$];
       int first;
@@ -1165,14 +1165,16 @@ module ucu_tb;
           if (s == 0)
             costs.push_back(1);
         end
-        for (int v = 0; v < block; v++) begin
-          logic [31:0] keys [LANES];
-          for (int lane = 0; lane < LANES; lane++)
-            keys[lane] = 32'(BANKS * (4 * v + (lane < 5 ? lane : 0)));
-          source[s].push_back(traffic.make_vector(keys, 8'h1f, v == block - 1));
+        for (int bank = 0; bank < BANKS; bank++) begin
+          for (int v = 0; v < block; v++) begin
+            logic [31:0] keys [LANES];
+            for (int lane = 0; lane < LANES; lane++)
+              keys[lane] = key_at(bank, 4 * v + (lane < 5 ? lane : 0), 16'h0);
+            source[s].push_back(traffic.make_vector(keys, 8'h1f, bank == BANKS - 1 && v == block - 1));
+          end
+          if (s == 0)
+            costs.push_back(4);
         end
-        if (s == 0)
-          costs.push_back(4);
       end
       start_recording();
       wait_idle(20000, "carried runs");
@@ -1831,6 +1833,63 @@ module ucu_tb;
     source[0].push_back(traffic.spread_vector(1'b1));
     wait_idle(20000, "a stream after resets behind a last vector");
     check_counters("after resets behind a last vector");
+
+    // In test mode the rst_n pin takes the place of both synchronized core
+    // resets, so the register port shows IN_RESET from the first hclk edge after
+    // rst_n falls and the key ports close at the first clk edge. STATUS is read
+    // in every hclk cycle across the reset.
+    begin
+      ahb_op status [$];
+      realtime fall;
+      realtime rise;
+      int during;
+      int after;
+      test_mode = 1'b1;
+      hclk_cycles(4);
+      for (int i = 0; i < 40; i++)
+        status.push_back(read_op(ADDR_STATUS));
+      fall = off_edge($realtime + 8.3 * hclk_period);
+      rise = off_edge(fall + core_reset_min());
+      fork
+        ahb_run(status);
+        begin
+          wait_until(fall);
+          rst_n = 1'b0;
+          @(posedge clk);
+          #(0.01);
+          for (int s = 0; s < SLICES; s++)
+            if (key_ready[s] !== 1'b0)
+              fail($sformatf("key%0d_ready is %b after the first clk edge with rst_n low in test mode", s, key_ready[s]));
+          wait_until(rise);
+          rst_n = 1'b1;
+        end
+      join
+      during = 0;
+      after = 0;
+      foreach (status[i]) begin
+        if (status[i].addr_time > fall && status[i].addr_time < rise) begin
+          during++;
+          if (status[i].rdata !== 32'h2)
+            fail($sformatf("STATUS reads %08h %0.2f ns after rst_n fell in test mode, expected IN_RESET alone",
+                           status[i].rdata, status[i].addr_time - fall));
+        end else if (status[i].addr_time > rise) begin
+          after++;
+          if (status[i].rdata[1] !== 1'b0)
+            fail($sformatf("STATUS reads %08h %0.2f ns after rst_n rose in test mode, expected IN_RESET clear",
+                           status[i].rdata, status[i].addr_time - rise));
+        end
+      end
+      if (during == 0 || after == 0)
+        fail($sformatf("bench: %0d STATUS reads fell in the test-mode reset and %0d after it", during, after));
+      wait_ready(clearing_seen);
+      test_mode = 1'b0;
+      hclk_cycles(4);
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int v = 0; v < 6; v++)
+        source[s].push_back(traffic.spread_vector(v == 5));
+    wait_idle(20000, "streams after a reset in test mode");
+    check_counters("after a reset in test mode");
   endtask
 
   // ---------------------------------------------------------------------------
