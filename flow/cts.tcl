@@ -90,9 +90,12 @@ foreach bterm [$block getBTerms] {
 puts "cts: $idle port buffers without loads taken out"
 
 # Key input buffers
-# Even with their registers clocked ahead of the mean, the key inputs' hold
-# needs about 20 ps more than a port buffer gives. A kit delay cell as the
-# port buffer covers it, where hold repair would add a second cell to each.
+# Input hold counts from the early clock arrival at the reference register
+# and ends at the late arrival at the capturing one. With 5% derates on a
+# 230 ps tree and no credit for the shared part, the staging registers need
+# about 40 ps of data delay at FF, which a plain port buffer lacks. A kit
+# delay cell as the port buffer gives most of it, where hold repair would add
+# a chain to every key bit. Repair must not size it back.
 set delayed 0
 set delay_master [[ord::get_db] findMaster $delay_input_cell]
 foreach bterm [$block getBTerms] {
@@ -104,6 +107,7 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       $inst swapMaster $delay_master
+      $inst setDoNotTouch 1
       incr delayed
     }
   }
@@ -250,118 +254,6 @@ read_constraints
 estimate_parasitics -placement
 repair_clock_tree -max_skew $clock_max_skew
 
-# Key-input registers
-# Input hold counts from the early arrival at the reference register and ends
-# at the late arrival at the capturing one. With 5% derates on 230 ps of tree
-# and no credit for the shared part, that gap alone asked for a hold buffer
-# on every key input bit. So the clock gates of the staging registers move
-# up the tree, a buffer at a time, until their registers arrive ahead of
-# the mean by about the derates' spread, within the sign-off's window.
-proc gate_sinks {gate} {
-  set sinks {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[$master isSequential]} {
-        lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-proc gate_lateness {gate arrivals mean} {
-  set total 0.0
-  set count 0
-  foreach sink [gate_sinks $gate] {
-    set name [string map {\\ {}} $sink]
-    if {[dict exists $arrivals $name]} {
-      set total [expr {$total + [dict get $arrivals $name]}]
-      incr count
-    }
-  }
-  return [expr {$count ? $total / $count - $mean : 0.0}]
-}
-
-# Register clock arrivals at the fast corner by name, and their mean, as the
-# sign-off helper that the constraints source measures them
-proc fast_arrivals {} {
-  set arrivals {}
-  dict for {pin time} [dict get [::clock_arrival::sinks clk] fast] {
-    dict set arrivals [string map {\\ {}} [get_full_name $pin]] $time
-  }
-  return $arrivals
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {[info exists early_gates] && [string match $early_gates [$inst getName]]} {
-    dict set gates [$inst getName] {}
-  }
-}
-set settled {}
-for {set round 1} {$round <= 6 && [dict size $gates]} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [fast_arrivals]
-  set mean [::clock_arrival::mean $arrivals]
-  set moved 0
-  dict for {name history} $gates {
-    set gate [$block findInst $name]
-    set late [gate_lateness $gate $arrivals $mean]
-    set clock_pin [$gate findITerm CLK]
-    if {$late < -$early_gate_window && [llength $history]} {
-      $clock_pin disconnect
-      $clock_pin connect [lindex $history end]
-      dict set gates $name [lrange $history 0 end-1]
-      lappend settled $name
-      puts [format "cts: %s registers %.1f ps ahead of the mean, back down a level" $name [expr {-$late}]]
-      incr moved
-      continue
-    }
-    set driver [net_driver [$clock_pin getNet]]
-    if {$late <= -$early_gate_lead || $name in $settled || $driver eq ""
-        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    dict lappend gates $name [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect [[[$driver getInst] findITerm A] getNet]
-    puts [format "cts: %s registers %.1f ps from the mean, up a level" $name $late]
-    incr moved
-  }
-  if {!$moved} {
-    break
-  }
-}
-if {[dict size $gates]} {
-  estimate_parasitics -placement
-  set arrivals [fast_arrivals]
-  set mean [::clock_arrival::mean $arrivals]
-  dict for {name history} $gates {
-    set gate [$block findInst $name]
-    if {[gate_lateness $gate $arrivals $mean] < -$early_gate_window && [llength $history]} {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect [lindex $history end]
-      dict set gates $name [lrange $history 0 end-1]
-    }
-  }
-  estimate_parasitics -placement
-  set arrivals [fast_arrivals]
-  set mean [::clock_arrival::mean $arrivals]
-  dict for {name history} $gates {
-    puts [format "cts: %s registers %.1f ps from the mean, %d levels up" $name \
-      [gate_lateness [$block findInst $name] $arrivals $mean] [llength $history]]
-  }
-}
-
 set report $results/reports/${stage}_before_repair.txt
 report_clock_latency > $report
 report_clock_skew -scenes slow >> $report
@@ -369,12 +261,14 @@ report_clock_skew -scenes fast >> $report
 report_checks -scenes fast -path_delay min -group_path_count 20 -format end >> $report
 report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
 
+if {[info exists repair_options]} {
+  set_opt_config {*}$repair_options
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair may use the kit's delay cells, which the platform bars with
-# its *xp* pattern. A delay cell covers the 30 to 40 ps that a gated input
-# register lags the mean arrival in one cell, where plain buffers took four.
+# its *xp* pattern. One delay cell covers what took four plain buffers.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

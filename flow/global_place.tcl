@@ -92,8 +92,10 @@ if {[llength $strays]} {
 }
 
 # A clock's chains take equal shares of its flops in columns from west to
-# east, and run through each column in bands from north to south, turning
-# at each band
+# east, and run through each column in bands from south to north, turning
+# at each band. Every chain leaves the unit on its north or east edge and its
+# last flop launches on a late clock, so it ends in the north, where it
+# missed its output budget by 80 ps from the slices' bank rows.
 set band [expr {round($scan_band * $dbu)}]
 set report [open $results/reports/scan_chains.txt w]
 set order [open $results/reports/scan_order.txt w]
@@ -117,7 +119,7 @@ dict for {clock chains} $chains_of {
     set ordered {}
     foreach member $members {
       lassign $member x y inst
-      set row [expr {-($y / $band)}]
+      set row [expr {$y / $band}]
       set key [expr {$row % 2 ? -$x : $x}]
       lappend ordered [list $row $key $inst]
     }

@@ -52,7 +52,7 @@ set mesh {
 }
 # Extra straps over the slices, with V6 arrays at every crossing of the
 # slices' M6 straps
-set slice_mesh {M7 0.544 0.536 2.16 0.3}
+set slice_mesh {}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -83,12 +83,7 @@ set clock_cluster_size 30
 set tree_macro_pins {fakeram_256x64 {clk}}
 set tree_macro_buffer BUFx12f_ASAP7_75t_R
 
-# Clock gates of the key-input staging registers, moved up the tree until
-# their registers lead the mean by the first figure (ps), and back down a
-# level if they lead it by more than the second
-set early_gates {gen_slice*.u_staging.u_*_gate.u_icg}
-set early_gate_lead 20
-set early_gate_window 30
+# Key inputs' port buffers
 set delay_input_ports {key*}
 set delay_input_cell HB4xp67_ASAP7_75t_R
 
@@ -96,10 +91,13 @@ set delay_input_cell HB4xp67_ASAP7_75t_R
 set setup_margin 20
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-# With the staging registers clocked ahead of the mean and delay cells as the
-# key input buffers, hold repair needs under 5% of the cells, mostly on scan
-# paths from the staging registers, so the default share of a fifth stands
+# With delay cells as the key input buffers, hold repair needs about a fifth
+# of the top's cells, the default share
 set hold_buffer_percent 20
+
+# The slices' scan chains cross the strip to the east edge unregistered, some
+# 440 um, and repair at the default effort left them 90 ps short at routing
+set repair_options {-effort high -close_reachable 1}
 
 # M8 and M9 carry only the supply mesh, and the platform gives them no
 # resistance, which stops the grid's drop analysis. These are the extraction
