@@ -66,8 +66,11 @@ set clock_max_skew 30
 set clock_cluster_size 30
 set tree_macro_pins {fakeregfile_128x64 {rclk wclk}}
 set tree_macro_buffer BUFx12f_ASAP7_75t_R
-set delay_input_ports {}
-set delay_input_cell HB3xp67_ASAP7_75t_R
+# The chains start in the bank rows, 90 um from their scan_in pins, and the
+# pins' hold, which counts from the mean, missed by 4 ps at sign-off with a
+# plain port buffer, so these get a delay cell as the key inputs do at the top
+set delay_input_ports {scan_in*}
+set delay_input_cell HB4xp67_ASAP7_75t_R
 
 # Repair after the tree (ps)
 set setup_margin 20
