@@ -105,6 +105,8 @@ synth_kept_ucu_slice :=
 block_lefs_ucu := $(SLICE_LEF)
 block_libs_ucu := $(SLICE_LIB_SLOW)
 block_lefs_ucu_b := $(SLICE_VIEWS_B)/ucu_slice.lef
+block_clock_ucu := $(BUILD)/ucu_slice/reports/clock_mean.txt
+block_clock_ucu_b := $(BUILD)/ucu_slice_b/reports/clock_mean.txt
 block_libs_ucu_b := $(SLICE_VIEWS_B)/ucu_slice_slow.lib
 
 # B's references: A's final pins and its scan chains
@@ -163,7 +165,7 @@ script_3_2_detail_place := flow/detail_place.tcl
 layout_env = DESIGN_NAME=$(call base_level,$(1)) STAGE=$(2) INPUT=$(3) FLOW_DIR=flow LEVEL_CFG=flow/$(1).cfg.tcl \
   RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_for,$(1)) \
   BLOCK_LEFS="$(block_lefs_$(1))" BLOCK_LIBS_SLOW="$(block_libs_$(1))" \
-  REFERENCE_DIR=$(if $(reference_$(1)),$(BUILD)/$(reference_$(1)))
+  REFERENCE_DIR=$(if $(reference_$(1)),$(BUILD)/$(reference_$(1))) BLOCK_CLOCK_MEAN=$(block_clock_$(1))
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(DONT_USE_CELLS)
@@ -319,50 +321,66 @@ CI_LANES := slice-bench top-bench \
 ci:
 	@MAKE="$(MAKE)" bash checks/ci_summary.sh $(CI_LANES)
 
-# The project's own checks, on the final outputs of both levels as they
-# stand. They rebuild none of them, since a layout run may be writing there.
-CHECK_DIR := build/checks
+# The project's own checks, on the final outputs of one revision as they
+# stand (REV=a or REV=b), each into its own folder. They rebuild none of
+# them, since a layout run may be writing there. `make checks` runs them on
+# both revisions, and the pin comparison of B against A.
+REV ?= a
+rev_suffix = $(if $(filter b,$(REV)),_b,$(if $(filter a,$(REV)),,$(error REV must be a or b)))
+SLICE_LEVEL = ucu_slice$(rev_suffix)
+TOP_LEVEL = ucu$(rev_suffix)
+CHECK_DIR = build/checks/$(REV)
 CHECKS := check-floorplan check-vt check-flat check-scan check-xcheck
-.PHONY: checks signoff $(CHECKS) check-cell-models
+REVISIONS := a b
+.PHONY: checks signoff report-cells $(CHECKS) check-cell-models
 
 # check_inputs FILES: every file there and not empty
 check_inputs = @for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 
-FINAL_NETLISTS := $(BUILD)/ucu_slice/6_final.v $(BUILD)/ucu/6_final.v
+FINAL_NETLISTS = $(BUILD)/$(SLICE_LEVEL)/6_final.v $(BUILD)/$(TOP_LEVEL)/6_final.v
 
 checks:
 	@status=0; summary=""; \
-	for check in $(CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then summary="$$summary $$check PASS"; \
-	  else summary="$$summary $$check FAIL"; status=1; fi; \
-	done; \
+	for rev in $(REVISIONS); do for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check REV=$$rev; then summary="$$summary $$rev:$$check PASS"; \
+	  else summary="$$summary $$rev:$$check FAIL"; status=1; fi; \
+	done; done; \
+	if $(MAKE) --no-print-directory check-pins; then summary="$$summary check-pins PASS"; \
+	else summary="$$summary check-pins FAIL"; status=1; fi; \
 	echo "checks:$$summary"; exit $$status
 
 check-floorplan:
-	$(call check_inputs,$(BUILD)/ucu_slice/6_final.def $(BUILD)/ucu/6_final.def $(MACRO_LEFS) $(SLICE_LEF))
+	$(call check_inputs,$(BUILD)/$(SLICE_LEVEL)/6_final.def $(BUILD)/$(TOP_LEVEL)/6_final.def $(MACRO_LEFS) $(block_lefs_$(TOP_LEVEL)))
 	@mkdir -p $(CHECK_DIR)
-	$(call floorplan_check,$(BUILD)/ucu_slice/6_final.def,ucu_slice) | tee $(CHECK_DIR)/floorplan_ucu_slice.txt
-	$(call floorplan_check,$(BUILD)/ucu/6_final.def,ucu) | tee $(CHECK_DIR)/floorplan_ucu.txt
+	$(call floorplan_check,$(BUILD)/$(SLICE_LEVEL)/6_final.def,$(SLICE_LEVEL)) | tee $(CHECK_DIR)/floorplan_ucu_slice.txt
+	$(call floorplan_check,$(BUILD)/$(TOP_LEVEL)/6_final.def,$(TOP_LEVEL)) | tee $(CHECK_DIR)/floorplan_ucu.txt
 
 check-vt:
 	$(call check_inputs,$(FINAL_NETLISTS))
 	@mkdir -p $(CHECK_DIR)
-	python3 checks/vt_mix.py --block $(BUILD)/ucu_slice/6_final.v --top $(BUILD)/ucu/6_final.v \
+	python3 checks/vt_mix.py --block $(BUILD)/$(SLICE_LEVEL)/6_final.v --top $(BUILD)/$(TOP_LEVEL)/6_final.v \
 	  --limit 32 --report $(CHECK_DIR)/vt_mix.txt
+
+# Placed cells of each level by what put them there (a report, not a check)
+report-cells:
+	$(call check_inputs,$(BUILD)/$(SLICE_LEVEL)/6_final.def $(BUILD)/$(TOP_LEVEL)/6_final.def)
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/cell_count.py ucu_slice=$(BUILD)/$(SLICE_LEVEL)/6_final.def ucu=$(BUILD)/$(TOP_LEVEL)/6_final.def \
+	  | tee $(CHECK_DIR)/cells.txt
 
 # Flat timing: each level's parasitics, then one session a mode. The bank
 # and spill SRAMs' views are read from the kit.
-FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_DIR = $(CHECK_DIR)/flat
 flat_env = MODE=$(1) OUT_DIR=$(FLAT_DIR) SDC_FILES="constraints/ucu_$(1).sdc constraints/ucu.sdc" \
-  SLICE_NETLIST=$(BUILD)/ucu_slice/6_final.v TOP_NETLIST=$(BUILD)/ucu/6_final.v \
+  SLICE_NETLIST=$(BUILD)/$(SLICE_LEVEL)/6_final.v TOP_NETLIST=$(BUILD)/$(TOP_LEVEL)/6_final.v \
   SLICE_SPEF=$(FLAT_DIR)/ucu_slice.spef TOP_SPEF=$(FLAT_DIR)/ucu.spef \
   MACRO_LIBS="$(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)"
 
 check-flat:
-	$(call check_inputs,$(FINAL_NETLISTS) $(BUILD)/ucu_slice/6_final.odb $(BUILD)/ucu/6_final.odb)
+	$(call check_inputs,$(FINAL_NETLISTS) $(BUILD)/$(SLICE_LEVEL)/6_final.odb $(BUILD)/$(TOP_LEVEL)/6_final.odb)
 	@mkdir -p $(FLAT_DIR)
-	$(call extract_run,$(BUILD)/ucu_slice/6_final.odb,$(FLAT_DIR)/ucu_slice.spef,$(FLAT_DIR)/extract_ucu_slice.log)
-	$(call extract_run,$(BUILD)/ucu/6_final.odb,$(FLAT_DIR)/ucu.spef,$(FLAT_DIR)/extract_ucu.log)
+	$(call extract_run,$(BUILD)/$(SLICE_LEVEL)/6_final.odb,$(FLAT_DIR)/ucu_slice.spef,$(FLAT_DIR)/extract_ucu_slice.log)
+	$(call extract_run,$(BUILD)/$(TOP_LEVEL)/6_final.odb,$(FLAT_DIR)/ucu.spef,$(FLAT_DIR)/extract_ucu.log)
 	@status=0; for mode in func shift; do \
 	  echo "flat timing, mode $$mode: $(FLAT_DIR)/$$mode.log"; \
 	  $(call flat_env,$$mode) $(call timer_run,checks/flat_timing.tcl,$(FLAT_DIR)/$$mode.log) || status=1; \
@@ -373,27 +391,28 @@ check-flat:
 # Cell models for the netlists. The kit models its RVT cells only. The LVT
 # and SLVT cells have the same functions, so their models are run-time copies
 # under those names, without the primitives that the RVT files define already.
+CELL_MODEL_DIR := build/checks/cells
 KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
-FLAVOUR_MODELS := $(foreach flavour,L SL,$(foreach model,$(KIT_CELL_MODELS),$(CHECK_DIR)/cells/$(notdir $(model:.v=))_$(flavour).v))
-NETLIST_SIM_FILES := $(addprefix -v ,$(KIT_CELL_MODELS) $(FLAVOUR_MODELS)) macros/fakeregfile_128x64.sv \
+FLAVOUR_MODELS := $(foreach flavour,L SL,$(foreach model,$(KIT_CELL_MODELS),$(CELL_MODEL_DIR)/$(notdir $(model:.v=))_$(flavour).v))
+NETLIST_SIM_FILES = $(addprefix -v ,$(KIT_CELL_MODELS) $(FLAVOUR_MODELS)) macros/fakeregfile_128x64.sv \
   macros/fakeram_256x64.sv $(FINAL_NETLISTS)
 
 check-cell-models:
-	@mkdir -p $(CHECK_DIR)/cells
+	@mkdir -p $(CELL_MODEL_DIR)
 	@for flavour in L SL; do for model in $(KIT_CELL_MODELS); do \
 	  awk '/^primitive/,/^endprimitive/ {next} {print}' $$model | sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
-	    > $(CHECK_DIR)/cells/$$(basename $$model .v)_$$flavour.v; \
+	    > $(CELL_MODEL_DIR)/$$(basename $$model .v)_$$flavour.v; \
 	done; done
 
 # Scan shift through all ten chains of the flat netlist, with the chain
 # lengths of each level's stitching report
 check-scan: check-cell-models
-	$(call check_inputs,$(FINAL_NETLISTS) $(BUILD)/ucu_slice/reports/scan_chains.txt $(BUILD)/ucu/reports/scan_chains.txt)
+	$(call check_inputs,$(FINAL_NETLISTS) $(BUILD)/$(SLICE_LEVEL)/reports/scan_chains.txt $(BUILD)/$(TOP_LEVEL)/reports/scan_chains.txt)
 	@mkdir -p $(CHECK_DIR)/scan
 	@echo "scan shift: $(CHECK_DIR)/scan/scan_shift.log"
 	@$(call check_sim_run,$(NETLIST_SIM_FILES) tests/scan/scan_shift_tb.sv,scan_shift_tb,$(check_sim_netlist_options) \
-	  +slice_chains=$(BUILD)/ucu_slice/reports/scan_chains.txt +top_chains=$(BUILD)/ucu/reports/scan_chains.txt,\
+	  +slice_chains=$(BUILD)/$(SLICE_LEVEL)/reports/scan_chains.txt +top_chains=$(BUILD)/$(TOP_LEVEL)/reports/scan_chains.txt,\
 	  $(CHECK_DIR)/scan/scan_shift.log)
 	@grep -E '^(chain|SCAN)' $(CHECK_DIR)/scan/scan_shift.log
 	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan/scan_shift.log
@@ -411,17 +430,20 @@ check-xcheck: check-cell-models
 	grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck/netlist.log || status=1; \
 	exit $$status
 
-# Sign-off: both levels rebuilt to GDS, the sign-off command on each in turn,
-# then the project's own checks. Every part runs, and the run fails unless
-# each level says SIGNOFF PASS and the checks pass. The verdicts are read in a
-# line of their own, so that make -n runs no sign-off.
-SIGNOFF_LEVELS := ucu_slice ucu
+# Sign-off: every level of both revisions rebuilt to GDS, the sign-off
+# command on each in turn, then the project's own checks. Every part runs,
+# and the run fails unless each level says SIGNOFF PASS and the checks pass.
+# The verdicts are read in a line of their own, so that make -n runs no
+# sign-off. SIGNOFF_FLAGS passes options to each run, such as --record.
+SIGNOFF_LEVELS := ucu_slice ucu ucu_slice_b ucu_b
+SIGNOFF_FLAGS ?=
 
-signoff: slice-final slice-views top-final
+signoff: slice-final slice-views top-final slice-b-final slice-b-views top-b-final
 	@mkdir -p build/signoff
 	@for level in $(SIGNOFF_LEVELS); do \
 	  rm -f build/signoff/$$level.log; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level 2>&1 | tee build/signoff/$$level.log || true; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level 2>&1 \
+	    | tee build/signoff/$$level.log || true; \
 	done
 	@status=0; summary=""; \
 	for level in $(SIGNOFF_LEVELS); do \
