@@ -26,6 +26,80 @@ proc read_constraints {} {
       error "constraints: $line"
     }
   }
+  allow_port_hold
+}
+
+# Mean clock arrival (ps) between early and late at a pin
+proc pin_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# The blocks' own mean clock arrival behind their clock pin, by corner,
+# as each block's final stage wrote them
+proc block_clock_mean {key} {
+  global block_clock_figures
+  if {![info exists block_clock_figures]} {
+    set block_clock_figures {}
+    if {[info exists ::env(BLOCK_CLOCK_MEAN)] && $::env(BLOCK_CLOCK_MEAN) ne ""} {
+      set file [open $::env(BLOCK_CLOCK_MEAN)]
+      set block_clock_figures [dict create {*}[read $file]]
+      close $file
+    }
+  }
+  if {![dict exists $block_clock_figures $key]} {
+    error "clock: no '$key' in the blocks' clock figures ($::env(BLOCK_CLOCK_MEAN))"
+  }
+  return [dict get $block_clock_figures $key]
+}
+
+# Clock pins of the hardened blocks, empty where there are none
+proc block_clock_pins {} {
+  global block slice_macro clock_port
+  if {![info exists ::env(BLOCK_CLOCK_MEAN)] || $::env(BLOCK_CLOCK_MEAN) eq ""} {
+    return {}
+  }
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $slice_macro} {
+      lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $clock_port"]
+    }
+  }
+  return $pins
+}
+
+# The unit's port budgets count from a reference register at the mean clock
+# arrival over all its registers, the slices' included, as the flat unit is
+# timed. The constraints, read here with the slices as blocks, take it from
+# the top's own registers. At the fast corner, where hold is judged, the
+# flat unit's reference register is clocked earlier than the top's, so the
+# key inputs' hold at their staging registers needs more than the top shows.
+# The flow gives those registers a larger hold uncertainty, so that repair
+# covers it; sign-off reads the constraints as they are. A pin's uncertainty
+# replaces its clock's.
+proc allow_port_hold {} {
+  global port_hold_registers port_hold_uncertainty clock_port
+  if {![info exists port_hold_registers] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  set pins {}
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock_port] fast] {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    foreach pattern $port_hold_registers {
+      if {[string match $pattern $name]} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "clock: no register matches port_hold_registers ($port_hold_registers)"
+  }
+  set_clock_uncertainty -hold $port_hold_uncertainty $pins
+  puts [format "clock: hold uncertainty %.1f ps at %d port registers" $port_hold_uncertainty [llength $pins]]
 }
 
 # Worst slack and total negative slack at each corner, setup and hold

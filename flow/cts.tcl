@@ -112,7 +112,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "cts: $delayed key input buffers turned to delay cells"
+puts "cts: $delayed input buffers turned to delay cells"
 detailed_placement
 
 proc centre_of {box} {
@@ -253,6 +253,154 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_clock_tree -max_skew $clock_max_skew
+
+# Staging registers
+# The builder balances the tree to the clock gates, so the key-input staging
+# registers arrive a gate and a leaf buffer after the slices' registers, the
+# bulk of the unit, and the key inputs' hold, which counts from the early
+# arrival at the unit's mean, fell short in the flat unit. Each staging gate
+# moves up its branch, a buffer at a time, until its registers meet the mean
+# of the slices' registers (their clock pin and their own layout's mean
+# insertion) at the slow corner, where the unit's skew is judged.
+proc reference_arrival {arrivals} {
+  set pins [block_clock_pins]
+  if {![llength $pins]} {
+    return [::clock_arrival::mean $arrivals]
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin slow] + [block_clock_mean slow]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc branch_input {cell} {
+  set iterm [$cell findITerm CLK]
+  return [expr {$iterm ne "NULL" ? $iterm : [$cell findITerm A]}]
+}
+
+proc gate_sinks {gate} {
+  set sinks {}
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$gate findITerm Y]
+  }
+  set nets [list [$output getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential]} {
+        lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc gate_lateness {gate arrivals mean} {
+  set total 0.0
+  set count 0
+  foreach sink [gate_sinks $gate] {
+    set name [string map {\\ {}} $sink]
+    if {[dict exists $arrivals $name]} {
+      set total [expr {$total + [dict get $arrivals $name]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count - $mean : 0.0}]
+}
+
+# Register clock arrivals at the slow corner by name, where the unit's skew
+# is judged, as the sign-off helper that the constraints source measures them
+proc slow_arrivals {} {
+  set arrivals {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] $time
+  }
+  return $arrivals
+}
+
+set gates {}
+set targets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![info exists gate_targets]} {
+    continue
+  }
+  foreach target $gate_targets {
+    lassign $target pattern lead window
+    if {[string match $pattern [$inst getName]]} {
+      dict set gates [$inst getName] {}
+      dict set targets [$inst getName] [list $lead $window]
+      break
+    }
+  }
+}
+set settled {}
+for {set round 1} {$round <= 6 && [dict size $gates]} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [slow_arrivals]
+  set mean [reference_arrival $arrivals]
+  set moved 0
+  dict for {name history} $gates {
+    set gate [$block findInst $name]
+    set late [gate_lateness $gate $arrivals $mean]
+    lassign [dict get $targets $name] lead window
+    set clock_pin [branch_input $gate]
+    if {$late < -$window && [llength $history]} {
+      $clock_pin disconnect
+      $clock_pin connect [lindex $history end]
+      dict set gates $name [lrange $history 0 end-1]
+      lappend settled $name
+      puts [format "cts: %s registers %.1f ps ahead of the reference, back down a level" $name [expr {-$late}]]
+      incr moved
+      continue
+    }
+    set driver [net_driver [$clock_pin getNet]]
+    if {$late <= -$lead || $name in $settled || $driver eq ""
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend gates $name [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+    puts [format "cts: %s registers %.1f ps from the reference, up a level" $name $late]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+}
+if {[dict size $gates]} {
+  estimate_parasitics -placement
+  set arrivals [slow_arrivals]
+  set mean [reference_arrival $arrivals]
+  dict for {name history} $gates {
+    set gate [$block findInst $name]
+    lassign [dict get $targets $name] lead window
+    if {[gate_lateness $gate $arrivals $mean] < -$window && [llength $history]} {
+      [branch_input $gate] disconnect
+      [branch_input $gate] connect [lindex $history end]
+      dict set gates $name [lrange $history 0 end-1]
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [slow_arrivals]
+  set mean [reference_arrival $arrivals]
+  dict for {name history} $gates {
+    puts [format "cts: %s registers %.1f ps from the reference, %d levels up" $name \
+      [gate_lateness [$block findInst $name] $arrivals $mean] [llength $history]]
+  }
+}
+
+# The port registers' hold allowance, on the clock arrivals as they now stand
+allow_port_hold
 
 set report $results/reports/${stage}_before_repair.txt
 report_clock_latency > $report

@@ -50,6 +50,13 @@ close $report
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_corners
+# Mean clock arrival at the registers, for the top to align the block to
+set report [open $results/reports/clock_mean.txt w]
+dict for {scene pins} [::clock_arrival::sinks $clock_port] {
+  puts $report [format "%s %.2f" $scene [::clock_arrival::mean $pins]]
+}
+close $report
+
 set report $results/reports/${stage}_clock.txt
 close [open $report w]
 foreach scene {slow fast} {

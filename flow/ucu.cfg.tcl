@@ -52,7 +52,7 @@ set mesh {
 }
 # Extra straps over the slices, with V6 arrays at every crossing of the
 # slices' M6 straps
-set slice_mesh {}
+set slice_mesh {M7 0.544 0.536 2.16 0.3}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -83,6 +83,15 @@ set clock_cluster_size 30
 set tree_macro_pins {fakeram_256x64 {clk}}
 set tree_macro_buffer BUFx12f_ASAP7_75t_R
 
+# Clock gates of the staging registers, moved up the tree until their
+# registers lead the slices' registers by the first figure (ps, SS), and back
+# down a level if they lead them by more than the second. Moving the other
+# gates up as well loaded the trunk and made the drain stage's registers
+# later still, and a lead of 10 ps put the unit's skew at 98 ps.
+set gate_targets {
+  {*u_staging.u_*_gate.u_icg 0 25}
+}
+
 # Key inputs' port buffers
 set delay_input_ports {key*}
 set delay_input_cell HB4xp67_ASAP7_75t_R
@@ -90,6 +99,13 @@ set delay_input_cell HB4xp67_ASAP7_75t_R
 # Repair after the tree (ps)
 set setup_margin 20
 set hold_margin 10
+# The key inputs' staging registers: hold uncertainty (ps) in the flow, the
+# constraints' 8 ps and 20 ps more. The flat unit's reference register is
+# clocked 20 ps earlier at FF than the top's alone (225.4 against 245.1 ps at
+# the same key input), and with the constraints' figure alone the flat unit
+# missed input hold by 5.3 ps (allow_port_hold in corners.tcl).
+set port_hold_registers {*u_staging.*}
+set port_hold_uncertainty 28
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # With delay cells as the key input buffers, hold repair needs about a fifth
 # of the top's cells, the default share
