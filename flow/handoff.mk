@@ -149,3 +149,6 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call hando
 endef
 
 $(foreach revision,a b,$(eval $(call handoff_revision,$(revision))))
+
+.PHONY: handoff
+handoff: handoff-a handoff-b
