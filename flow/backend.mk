@@ -33,8 +33,12 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(level),$(stage)))))
 
-# The final netlist comes with the final database
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.v: $(BUILD)/$(level)/6_final.odb))
+# The final netlist, the pin list and the blocks' mean clock arrival come
+# with the final database, the scan chain order with the first placement
+$(foreach level,$(LEVELS),$(eval $(addprefix $(BUILD)/$(level)/,6_final.v reports/pins.txt reports/clock_mean.txt): \
+  $(BUILD)/$(level)/6_final.odb))
+$(foreach level,$(LEVELS),$(eval $(addprefix $(BUILD)/$(level)/reports/,scan_order.txt scan_chains.txt): \
+  $(BUILD)/$(level)/3_1_global_place.odb))
 
 # GDS: the final DEF streamed with the kit's layer map, each cell's layout
 # merged in as an instance. The technology file lists the LEFs by paths
