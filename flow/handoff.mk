@@ -68,9 +68,10 @@ $(4)/inputs.stamp: flow/handoff_liberty.tcl flow/abstract.tcl flow/load.tcl flow
 	  test -s $$$$file || { echo "missing input: $$$$file"; exit 1; }; \
 	done
 	@test ! $(5)/6_final.odb -nt $(5)/6_final.gds || { echo "$(5)/6_final.gds is older than the final database"; exit 1; }
-	@for lib in $(call handoff_block_libs,$(1),$(2)); do \
-	  test ! $(call handoff_flow,$(1),ucu_slice)/6_final.odb -nt $$$$lib || { echo "$$$$lib is older than the slice's final database"; exit 1; }; \
-	done
+	@$(if $(call handoff_block_libs,$(1),$(2)),slice=$(call handoff_flow,$(1),ucu_slice); \
+	  sum=$$$$(md5sum < $$$$slice/6_final.odb | cut -c1-32); \
+	  grep -q "^$$$$sum  $$$$slice/6_final.odb$$$$" $$$$slice/views/views.stamp || \
+	  { echo "$$$$slice/views were not written from the slice's final database as it stands"; exit 1; },:)
 	@mkdir -p $$(@D)
 	@for file in $(call handoff_sources,$(1),$(2)) $(call handoff_block_libs,$(1),$(2)); do \
 	  cmp -s $$$$file $$(@D)/$$$$(basename $$$$file) || cp $$$$file $$(@D)/; \
