@@ -455,6 +455,26 @@ signoff: slice-final slice-views top-final slice-b-final slice-b-views top-b-fin
 	else summary="$$summary checks FAIL"; status=1; fi; \
 	echo "signoff summary:$$summary"; exit $$status
 
+# Further DRC draws on every final GDS, one folder a level and seed, and the
+# windows that the whole runs' draws and these covered together (a report;
+# the rules are judged by the sign-off command)
+DRC_SEEDS ?= 2 3
+.PHONY: drc-seeds report-drc
+drc-seeds:
+	@status=0; for level in $(SIGNOFF_LEVELS); do for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$$level.toml --only drc --seed $$seed -j $(THREADS) --out build/drc/$${level}_seed$$seed \
+	    > build/drc_$${level}_seed$$seed.log 2>&1 || status=1; \
+	  echo "$$level seed $$seed: $$(tail -1 build/drc_$${level}_seed$$seed.log)"; \
+	done; done; exit $$status
+
+report-drc:
+	@mkdir -p build/checks
+	@{ status=0; for level in $(SIGNOFF_LEVELS); do \
+	  runs="whole=build/signoff/$$level"; \
+	  for folder in $$(ls -d build/drc/$${level}_seed* 2>/dev/null); do runs="$$runs $${folder##*_}=$$folder"; done; \
+	  echo "$$level:"; $${PYTHON_EXE:-python3} checks/drc_windows.py --def $(BUILD)/$$level/6_final.def $$runs || status=1; \
+	done; exit $$status; } | tee build/checks/drc_windows.txt
+
 versions:
 	@$(tool_versions)
 
