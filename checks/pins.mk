@@ -64,8 +64,8 @@ pins_expect = \
     echo "pin check failed $(1) without the expected fault"; cat $(PINS_SELFTEST_DIR)/$(1).log; exit 1; }; \
   tail -1 $(PINS_SELFTEST_DIR)/$(1).log
 
-# Pins to disturb, taken from A's list: the first north pin, the first two
-# south pins apart, and the last south pin
+# Pins to disturb, taken from A's list: the first north pin, the first south
+# pin and the next one of its layer and size, and the last south pin
 check-pins-selftest:
 	@for file in $(PINS_SELFTEST_A) $(PINS_SELFTEST_B); do \
 	  test -s $$file || { echo "missing input: $$file"; exit 1; }; done
@@ -75,8 +75,8 @@ check-pins-selftest:
 	  --report $(PINS_SELFTEST_DIR)/same.txt
 	@set -f; report=$(PINS_SELFTEST_DIR)/same.txt; \
 	north=$$(awk '$$2 == "N" { print $$1, $$3; exit }' $$report); \
-	south=$$(awk '$$2 == "S" && NF == 11 && x != "" && $$5 != x { print previous, $$1; exit } \
-	  $$2 == "S" && NF == 11 { previous = $$1; x = $$5 }' $$report); \
+	south=$$(awk '$$2 == "S" && NF == 11 && first != "" && $$3 == layer && $$4 == size && $$5 != x { print first, $$1; exit } \
+	  $$2 == "S" && NF == 11 && first == "" { first = $$1; layer = $$3; size = $$4; x = $$5 }' $$report); \
 	last=$$(awk '$$2 == "S" && NF == 11 { line = $$1 " " $$3 } END { print line }' $$report); \
 	test -n "$$north" && test -n "$$south" && test -n "$$last" || { echo "A lacks north or south pins"; exit 1; }; \
 	set -- $$north $$south $$last; \
