@@ -80,6 +80,13 @@ $(foreach level,$(LEVELS),$(eval $(call gds_level,$(level))))
 runs/img/%_route.png: $(BUILD)/%/images/5_2_route.png
 	cp $< $@
 
+# The README's picture: the routed unit at most 1,600 pixels wide
+runs/img/ucu_route_small.png: runs/img/ucu_route.png
+	convert $< -resize '1600x>' $@
+
+.PHONY: pictures
+pictures: $(LEVELS:%=runs/img/%_route.png) runs/img/ucu_route_small.png
+
 .PHONY: slice-cts slice-groute slice-route slice-final top-cts top-groute top-route top-final
 slice-cts: $(BUILD)/ucu_slice/4_cts.odb
 slice-groute: $(BUILD)/ucu_slice/5_1_global_route.odb
