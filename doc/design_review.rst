@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
+The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. The rows marked L1 to L6 are faults that the layout runs found. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before any RTL was written, and a
      - The top's 2.0% share of the IR-drop limit could not be met with one feed point a bump.
      - serious
      - Shares of 2.5% for the top and 0.5% for the slice, and each bump modelled as a 16 um pad on the M9 straps over the bank rows.
-     - Sign-off ``ir``: the slice passes at 0.31% (r04). The top reads 11.0% and is open (r05). Revision B is not run
+     - Sign-off ``ir`` at every level of both revisions (r06, r07); row L1 for the top's mesh
    * - R8
      - A stream of one key held its run in every vector, so latency grew without bound.
      - serious
@@ -127,3 +127,34 @@ The plan was reviewed against the requirements before any RTL was written, and a
      - serious
      - Each asynchronously cleared synchronizer is followed by two plain flops, so the reset asserts on clock edges too. The handshake is four-phase and acts only on a rising request, so a reset, which drives both lines to their idle level, can end a transfer early but never create one.
      - ``reset_core``, ``reset_both``, sign-off ``crossings`` at the top (r05), where the first run found the synchronizer's bypass built with a redundant term and the fix was checked
+   * - L1
+     - The top's first supply mesh (M7 at 10.8 um, M8 at 27 um, M9 at 50 um) dropped 11.0% on VDD against 2.5%, with each slice's 101 mA entering its M6 straps through one or two V6 arrays.
+     - serious
+     - M8 and M9 straps of 2.0 um at 6.25 um a net, and over the slices M7 straps at 2.16 um with a V6 array at every crossing of their M6 straps, derived in the plan (Power and IR drop).
+     - Sign-off ``ir`` at the top, both revisions, with the attempts in r06
+   * - L2
+     - About 9,000 of the top's cells were hold padding on the key inputs, whose staging registers behind clock gates were clocked 30 to 40 ps after the mean.
+     - serious
+     - The key inputs' port buffers are the kit's largest delay cells, and each staging gate moves up its branch of the tree until its registers meet the slices' mean arrival at SS.
+     - Cell counts by class and flat timing (r06); sign-off ``slack`` and ``clocks`` at the top
+   * - L3
+     - The flat unit counts the key inputs' budgets from a reference register that the fast corner clocks 20 ps earlier than the top's own, so input hold missed by 5.3 ps at FF while the top alone passed.
+     - serious
+     - The flow gives the 2,132 staging registers a hold uncertainty of 28 ps in place of the constraints' 8 ps, so that repair covers the flat unit's reference.
+     - ``make checks`` flat timing, both revisions (r06, r07)
+   * - L4
+     - With the scan chains ending in the north, the slice's ``scan_in`` pins fed chain heads 90 um away through plain buffers and missed hold by 4.2 ps at sign-off.
+     - minor
+     - The slice's scan inputs get a delay cell as port buffer, as the top's key inputs do.
+     - Sign-off ``slack`` at the slice, both revisions (r06, r07)
+   * - L5
+     - Revision B could move the unit's pins on its kept edges, which the chip's floorplan fixes.
+     - serious
+     - B is laid out in A's coordinate frame with A's pins copied; only the south edge moves, its pins keeping their order and spacing. Repair keeps the synthesized logic at every level, since the first whole run of B found 2,185 registers whose logic repair had rebuilt differently in the two revisions.
+     - ``make check-pins`` and its self-test, and sign-off ``frozen`` at both levels of B (r07)
+   * - L6
+     - Mutants that no port or register can show cannot be killed by any test.
+     - minor
+     - Each is listed with its reason in the run record; none is put under the keep list, which would take whole modules out of the draw.
+     - Sign-off ``mutants`` at both levels (r06)
+

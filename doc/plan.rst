@@ -150,7 +150,7 @@ Clocks
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``clk`` pin is at the centre of the north edge. A balanced trunk of at most 200 ps reaches the four slice clock pins, each slice tree takes at most 330 ps, and 70 ps remain against the 600 ps limit from the unit's clock port to every flop and SRAM. The top's registers and the spill SRAMs are balanced to the slices' registers, so skew across the unit stays within 100 ps. The SRAMs' clock pins join the register tree, not a separate macro tree. Insertion and skew are measured flat across the hierarchy by the project's own script, since the sign-off tool times the top against the slice's Liberty view.
+The ``clk`` pin is at the centre of the north edge. A balanced trunk of at most 200 ps reaches the four slice clock pins, each slice tree takes at most 330 ps, and 70 ps remain against the 600 ps limit from the unit's clock port to every flop and SRAM. The top's registers and the spill SRAMs are balanced to the slices' registers, so skew across the unit stays within 100 ps. The SRAMs' clock pins join the register tree, not a separate macro tree. The key inputs' staging registers sit behind clock gates, which the tree builder balances to, so each staging gate is moved up its branch until its registers meet the slices' mean arrival at SS; at FF the top's wire-bound trunk still clocks them later than the flat unit's reference register, and the flow gives them a larger hold uncertainty so that repair covers the difference (run r06). Insertion and skew are measured flat across the hierarchy by the project's own script, since the sign-off tool times the top against the slice's Liberty view.
 
 Scan
 ~~~~
@@ -184,15 +184,24 @@ The slice's cells and banks take 5,674 um2 at the floorplan of the frozen netlis
      - 568.51 x 135.72 um (4.19:1)
      - 568.51 x 126.00 um (4.51:1)
 
-The layout of revision A in ``runs/`` still has the taller slice core of the first floorplan, 129.60 x 90.72 um (48.3%) in a 568.51 x 138.96 um die. That height came from holding the die at 4:1, and it moves to the 50% outline above when the outline joins the limits.
+Both revisions are laid out on these outlines (runs r06 and r07). Revision B is laid out from revision A's synthesized netlist and scan chain order, keeps A's coordinate frame for the north, east and west edges (the die runs from y = 9.72 um to 135.72 um), and copies A's pins on those edges exactly. Its south pins keep their order and spacing. At every level, repair keeps the synthesized logic: it sizes cells, adds buffers and clones gates, but rebuilds no cone of logic and swaps no pin, so that the two revisions' final netlists differ only by sizes and buffers.
 
 In the slice the bank row sets the width. Each pair is two 8.36 um banks with a 15.102 um channel between their pin edges, 31.82 um in all, and four pairs with their backs abutted need 127.3 um of the 129.6 um core. The area alone would give a slightly narrower slice. The channel width is the one at which the mirrored banks' M4 pins line up with M3 tracks. At 15.12 um they did not, and the router left 1,699 violations at the pin edges.
 
 Slices are numbered 0 (west) to 3 (east), so the drain chain runs toward the result bus on the west edge. In a slice, the eight banks stand in a row along the south edge as four pairs whose pin edges face each other across a channel. Mirrored copies give the facing pins. The channel holds the T0 and T1 logic and the forward register. The spill queues sit just north of the bank row beside the crossbar, and the front of the pipeline (input, sort, runs, merge) is in the northern half. Every slice pin is on the north edge, with the clock pin at the centre.
 
-Layers: the slices route on M1 to M6 with supply straps on M5 and M6 and their supply pins on the M6 straps. The top routes signals up to M7 and carries its supply mesh on M8 and M9, which reaches the slices' M6 pins through via stacks.
+Layers: the slices route on M1 to M6 with supply straps on M5 and M6 and their supply pins on the M6 straps. The top routes signals up to M7 and carries its supply mesh on M7, M8 and M9, which reaches the slices' M6 pins through via arrays at every crossing.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The 3% static drop limit for each rail is shared as 2.5% for the top and 0.5% for the slice, because the two drops add. Every SRAM is counted at 3 mW, the worst case while the tables are updated or drained. The slice is fed from above over its M6 straps, so its own drop is small, while the top carries the current across M9 and M8. For analysis the top is fed from the processor's bumps, one per rail every 50 um, each a 16 um pad on the M9 straps, with bumps over every slice's bank row.
+The 3% static drop limit for each rail is shared as 2.5% for the top and 0.5% for the slice, because the two drops add. Every SRAM is counted at 3 mW, the worst case while the tables are updated or drained. The slice is fed from above over its M6 straps, so its own drop is small. For analysis the top is fed from the processor's bumps, one per rail every 50 um in both directions, each a 16 um pad on an M9 strap, with a row of bumps over every slice's bank row (``signoff/bumps_a.toml``, written by ``flow/bumps.py``).
+
+The current that the mesh carries comes from the slices' own runs: each slice draws 70.8 mW, 101 mA at 0.7 V, over 11,953 um2 (8.5 uA/um2, about 5.9 W/mm2), 3.4 times the plan's first estimate, which counted its SRAMs alone. The four spill SRAMs add 3 mW each and the top's own logic about 15 mW, so the unit draws about 440 mA, and 2.5% of the supply is 17.5 mV.
+
+The mesh follows from two parts of the drop.
+
+* Spreading from the bumps. Over a square lattice of bumps at a pitch L, with a load of J per unit area and a mesh of sheet resistance R, the worst drop lies midway between bumps and is about 0.19 J L2 R. A set of straps of width w at a pitch p has an effective sheet resistance of Rsq p / w along the straps, with Rsq = 0.401 ohm/sq on M7 to M9 in the sign-off extraction. The first mesh (M8 straps at 27 um and M9 straps at 50 um) gave about 7 and 13 ohm/sq, 35 mV or more over a slice. M8 and M9 straps of 2.0 um, 1.125 um apart (the rules ask for 1.0 um beside a strap of 1.0 um or wider), at a pitch of 6.25 um for each net, give 1.25 ohm/sq, and 0.19 x 8.5 uA/um2 x (50 um)2 x 1.25 ohm/sq = 5.0 mV, 0.7%.
+* Entry into each slice. The slice takes its current through its 17 M6 supply straps for each net. The analysis places each slice's current on one node of each strap, at the slice's centre, so about 6 mA enters each strap at one point. A V6 cut has 8.2 ohm and a V7 cut 8.2 ohm (V8 6.3 ohm), so the array at a single M6 to M7 crossing costs a few ohms, and 6 mA through it is over 10 mV. With M7 straps at 10.8 um only one or two crossings lie near each node. Over the slices, M7 carries almost no top signal, so there it is a dense supply layer: 0.544 um straps at a pitch of 2.16 um for each net, with a V6 array at every crossing of a slice's M6 straps. The current then enters each M6 strap through several crossings within a few um of the node.
+
+The attempts, each measured by the sign-off command's own drop with the slices at the power of their own runs, are in run r06: the first mesh 11.0% on VDD; M8 and M9 widened to 2.0 um at 6.25 um, 4.4%, with every node beyond 0.8% lying at a slice's feed nodes; with the dense M7 over the slices added, 2.0% on VDD and 2.1% on VSS, which is kept. A still denser M7 (1.44 um) is also recorded there.

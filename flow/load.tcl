@@ -23,6 +23,12 @@ if {[string match *.v $::env(INPUT)]} {
   read_db $::env(INPUT)
 }
 
+# Repair keeps the synthesized logic: it sizes, buffers and clones gates, but
+# rebuilds no cone of logic and swaps no pin. A layout of the same netlist in
+# the other outline then differs from this one only by sizes and buffers,
+# which is what the sign-off's frozen logic allows.
+set_opt_config -keep_logic 1
+
 # A constraint that names a missing object only warns, so any message
 # while the file is read stops the stage
 tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
