@@ -6,47 +6,95 @@ Pointer-UCU is delivered as one hard macro in each of two outline revisions, A a
 Views
 -----
 
+``make handoff`` builds the views of both levels of both revisions from the final layouts, one folder a revision (``build/handoff/a`` and ``build/handoff/b``), each with a ``MANIFEST.txt`` of files, sizes and checksums. ``make handoff-a`` or ``make handoff-b`` builds one. The targets read the final layouts and never rebuild them, so the layouts come first (``make signoff`` builds every level).
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built by
-   * - GDS, one for each revision
-     - ``make top-final`` (revision A)
+     - File in ``LEVEL/``
+     - Made from
+   * - GDS
+     - ``LEVEL.gds``
+     - The final layout, streamed with the kit's layer map; the SRAMs stay empty cells with their LEF pins
    * - LEF abstract
-     - the top's views target
-   * - Liberty, slow, typical and fast corners
-     - the top's views target, each corner in a session of its own
-   * - Gate netlist and SPEF
-     - the final stage of each level
-   * - SDC by mode (``func``, ``shift``)
-     - ``constraints/``
+     - ``LEVEL.lef``
+     - The final database
+   * - Liberty at SS, TT and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - The final database and its parasitics in mode ``func``, one corner a session, from constraints without driving cells; each clock pin carries the unit's insertion delay (``max_clock_tree_path`` and ``min_clock_tree_path``)
+   * - Gate netlist
+     - ``LEVEL.v``
+     - The final database
+   * - SPEF for each corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - One extraction; the kit has a single rules file, so the three files are the same
+   * - SDC by mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The mode's file followed by the level's constraints
 
-Only revision A has been taken as far as placement so far. The hand-off views above are not built yet.
+``LEVEL`` is ``ucu`` (the unit) or ``ucu_slice`` (the slice, which the unit's views already contain). The chip integrates ``ucu``.
 
 Clock
 -----
 
 ``clk`` enters at the centre of the north edge and ``hclk`` on the east edge. The unit's own tree reaches every flop and SRAM within 600 ps of the ``clk`` port at the slow corner, with a skew of at most 100 ps.
 
+The unit's clock insertion, as the Liberty views carry it (``report_clock_latency`` in each view's session of ``make handoff``, rising edge, earliest to latest, from the port to the top's registers and, through the slices' own views, to the slices' registers). These figures come from the layouts before repair was made to keep the synthesized logic (run r07); the views of the final layouts are not rebuilt yet. The sign-off command's mean arrival at the top's own registers, which the port budgets count from, was 462.2 ps at SS, 339.6 ps at TT and 267.9 ps at FF on that layout of revision A, and is 389.1 ps at SS on the final one (run r07). The Liberty views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, revision A
+     - ``clk``, revision B
+     - ``hclk``, A
+     - ``hclk``, B
+   * - SS
+     - 362.7 to 487.1 ps
+     - 354.9 to 483.7 ps
+     - 67.9 to 79.9 ps
+     - 65.0 to 76.6 ps
+   * - TT
+     - 268.1 to 364.6 ps
+     - 259.5 to 363.3 ps
+     - 52.5 to 62.1 ps
+     - 49.8 to 58.8 ps
+   * - FF
+     - 210.2 to 293.1 ps
+     - 201.9 to 293.2 ps
+     - 43.1 to 51.4 ps
+     - 40.6 to 48.3 ps
+
 The port budgets count from the mean clock arrival at the unit's own registers, not from the ``clk`` port. For the budgets to hold in silicon, the chip's tree must deliver ``clk`` to the unit's port early by the unit's mean insertion delay relative to the neighbouring registers, so that the unit's registers and the neighbours' are clocked together. The Liberty views give that insertion delay at each corner. A port register clocked ahead of the unit's mean is held to the mean by the sign-off clock check (within 5% of the period) and repaired for hold against it.
 
 Resets
 ------
 
-``rst_n`` may assert at any time and must stay low for 32 ``clk`` and 16 ``hclk`` cycles. ``hresetn`` is synchronous to ``hclk`` and must stay low for 8 cycles of each clock. Both clocks must run while either reset is low. After ``rst_n`` rises the unit clears its tables for 128 to 160 cycles, and the key ports stay not ready until that is done. STATUS.READY tells software when core registers can be read.
+``rst_n`` may assert at any time and must stay low for 32 ``clk`` and 16 ``hclk`` cycles. ``hresetn`` is synchronous to ``hclk`` and must stay low for 8 cycles of each clock. Both clocks must run while either reset is low. The two resets are independent: either may be asserted or released first, or alone, since each handshake between the clocks is held idle while either domain is in reset (testbench runs ``reset_fabric``, ``reset_core`` and ``reset_both``). After ``rst_n`` rises the unit clears its tables for 128 to 160 cycles, and the key ports stay not ready until that is done. STATUS.READY tells software when core registers can be read.
 
 Scan
 ----
 
-``scan_en`` and ``test_mode`` are 0 in functional operation. Chains 0 to 7 shift on ``clk`` through the slices, chain 8 on ``clk`` through the top and chain 9 on ``hclk``. ASAP7's scan flop has only an inverted output, so each stage inverts the bit it passes on. The chain lengths and the parity of each chain are written by the scan stitching step of the layout flow.
+``scan_en`` and ``test_mode`` are 0 in functional operation. In the shift mode both are 1, with ``rst_n`` and ``hresetn`` held high (inactive). ``test_mode`` at 1 replaces each synchronized reset with its pin. Chains 0 to 7 shift on ``clk`` through the slices, chain 8 on ``clk`` through the top and chain 9 on ``hclk``. ASAP7's scan flop has only an inverted output, so each stage inverts the bit it passes on. The chain lengths and the parity of each chain are written by the scan stitching step of the layout flow.
 
 Power
 -----
 
-The unit takes its supply on M9 straps from bumps, one per rail every 50 um, each a 16 um pad, with bumps over every slice's bank row. The static drop within the unit is held to 2.5% of the supply at the top and 0.5% in each slice, which leaves the rest of the 3% rail budget to the chip. Every SRAM is counted at 3 mW.
+The unit takes its supply on M9 straps from the processor's bumps, one per rail every 50 um in both directions, each a 16 um pad over an M9 strap, with a row of bumps over every slice's bank row. The drop analysis assumed exactly these bumps, and the chip must provide them:
+
+* VDD bumps at x = 12.28 um + 50 um n and VSS bumps at x = 9.08 um + 50 um n, n = 0 to 11, both at y = 17, 67 and 117 um, measured from the south-west corner of revision A's die (``signoff/bumps_a.toml``, written by ``flow/bumps.py``, which takes each pad as three feed points 8 um apart along its strap).
+* Revision B keeps A's coordinate frame: its die runs from y = 9.72 um to 135.72 um, the bumps stand at the same places, and a pad that overhangs B's south edge feeds the straps where it lies over them (``signoff/bumps_b.toml``).
+
+The static drop within the unit is held to 2.5% of the supply at the top and 0.5% in each slice, which leaves the rest of the 3% rail budget to the chip. Every SRAM is counted at 3 mW. At those bumps revision A drops 1.99% on VDD and 2.12% on VSS (run r07); revision B's drop on its final layout is not measured yet.
 
 Ordering rules for the consumer
 -------------------------------
 
 A stream is complete once both its ``res_last`` beat and its ``spill_last`` marker have been seen. The consumer must never make ``spill_ready`` wait for ``res_last``, or ``res_ready`` wait for ``spill_last``, because a slice can wait on one port while it sends on the other.
+
+Revision B outline
+------------------
+
+Revision B is revision A's netlist on a die whose south edge lies 9.72 um further north (568.51 x 126.00 um against 568.51 x 135.72 um), for the memory slice south of the unit that grows in the next stepping. Both are given in A's coordinate frame, B's die running from y = 9.72 um to 135.72 um. The north, east and west edges are kept: every pin there has the same position, layer and size in both revisions, and the spill-out port's pins on the south edge keep their order and spacing and move north with the edge. ``make check-pins`` compares the final layouts and fails on any other change.
+

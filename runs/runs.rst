@@ -116,5 +116,65 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - 0 judged
      - 30,961
      - 4,167
+   * - r06
+     - ``ucu_slice``
+     - sign-off, PASS
+     - +77.4
+     - 0
+     - +8.9
+     - -
+     - 0 judged
+     - 25,698
+     - 4,271
+   * - r06
+     - ``ucu``
+     - sign-off, PASS
+     - +56.9
+     - 0
+     - +7.8
+     - -
+     - 0 judged
+     - 32,363
+     - 4,266
+   * - r07
+     - ``ucu_slice``
+     - sign-off, PASS
+     - +60.6
+     - 0
+     - +8.8
+     - -
+     - 0 judged
+     - 25,976
+     - 4,310
+   * - r07
+     - ``ucu``
+     - sign-off, PASS
+     - +46.7
+     - 0
+     - +10.1
+     - -
+     - 0 judged
+     - 32,917
+     - 4,265
+   * - r07
+     - ``ucu_slice_b``
+     - sign-off, PASS
+     - +60.3
+     - 0
+     - +9.5
+     - -
+     - 0 judged
+     - 26,189
+     - 4,329
+   * - r07
+     - ``ucu_b``
+     - flow and flat timing; sign-off not finished
+     - -63.7 (flat)
+     - -
+     - +9.0 (flat)
+     - -
+     - -
+     - -
+     - -
 
-Sign-off slack (r04, r05) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.
+Sign-off slack (r04 to r07) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.

@@ -1,28 +1,41 @@
 name,figure,value
 ucu,bench_vectors_per_cycle,1
-ucu,cell_area_um2,4167.36
-ucu,core_area_um2,77986.7
-ucu,die_area_um2,79000.4
+ucu,cell_area_um2,4265.19
+ucu,core_area_um2,76151.7
+ucu,die_area_um2,77158.4
 ucu,excepted_endpoints,186
 ucu,exceptions,12
-ucu,hold_slack_ns,0.009627
+ucu,hold_slack_ns,0.010069
 ucu,max_delays_ns,1.176
 ucu,period_ns,1.176
-ucu,power_mw,309.523
-ucu,setup_slack_ns,0.016888
-ucu,synth_cells,15525
+ucu,power_mw,309.673
+ucu,setup_slack_ns,0.046705
+ucu,synth_cells,15965
 ucu,timed_endpoints,24611
-ucu,wire_length_um,275291
+ucu,wire_length_um,284118
 ucu_slice,bench_vectors_per_cycle,1
-ucu_slice,cell_area_um2,4326.89
+ucu_slice,cell_area_um2,4310.17
 ucu_slice,core_area_um2,11337.4
 ucu_slice,die_area_um2,11953.3
 ucu_slice,excepted_endpoints,0
 ucu_slice,exceptions,3
-ucu_slice,hold_slack_ns,0.005208
+ucu_slice,hold_slack_ns,0.008813
 ucu_slice,period_ns,1.176
-ucu_slice,power_mw,70.787
-ucu_slice,setup_slack_ns,0.067281
+ucu_slice,power_mw,70.8102
+ucu_slice,setup_slack_ns,0.060567
 ucu_slice,synth_cells,21858
 ucu_slice,timed_endpoints,28426
-ucu_slice,wire_length_um,177033
+ucu_slice,wire_length_um,178291
+ucu_slice_b,bench_vectors_per_cycle,1
+ucu_slice_b,cell_area_um2,4328.95
+ucu_slice_b,core_area_um2,10077.7
+ucu_slice_b,die_area_um2,10672.6
+ucu_slice_b,excepted_endpoints,0
+ucu_slice_b,exceptions,3
+ucu_slice_b,hold_slack_ns,0.009474
+ucu_slice_b,period_ns,1.176
+ucu_slice_b,power_mw,70.9094
+ucu_slice_b,setup_slack_ns,0.06034
+ucu_slice_b,synth_cells,21858
+ucu_slice_b,timed_endpoints,28426
+ucu_slice_b,wire_length_um,207405

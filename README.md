@@ -1,41 +1,77 @@
 # Pointer-UCU
 
-Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist.
+Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north.
 
-![Routed top level, revision A](runs/img/ucu_route.png)
+![Routed unit, revision A](runs/img/ucu_route_small.png)
 
 ## Status
 
-The design is **not signed off**. Revision A is built from RTL to GDS at both levels. The slice passes every sign-off check at its level (`SIGNOFF PASS`, runs r04 and r05). The top passes every other check but fails its static IR drop (11.0% against 2.5%, run r05). Revision B is not laid out yet. The RTL is frozen at commit `828fd06`: from there on an RTL change needs a reason from a report, a review or a failing test. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/` (table in `runs/runs.rst`).
+**Revision A is signed off; revision B is not, and release 1.0 has not been made.** Both levels of revision A give SIGNOFF PASS on their final layouts with the figures recorded (run r07), and the flat timing, skew, Vt, pin and floorplan checks pass on them. Revision B is laid out at both levels from A's netlist, its pins on the kept edges match A's exactly (`make check-pins` PASS), and its flat skew is 75.7 ps, but its flat `func` setup misses by 63.7 ps on the scan ports' paths to and from slice 0, and its sign-off runs on the final layouts had not finished (r07). The clean-checkout `make signoff`, the `--release` runs and the hand-off views of the final layouts are not done. The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps setup uncertainty | 1.176 ns | sign-off: slice setup +111.4 ps, hold +8.1 ps; top setup +16.9 ps, hold +9.6 ps. Flat unit setup +4.4 ps at SS, hold +2.8 ps at FF | r04, r05 |
-| Insertion delay, clk port to every flop and SRAM | at most 600 ps | 517.7 ps at SS, flat | r05 |
-| Clock skew across the unit | at most 100 ps | 95.4 ps at SS, flat | r05 |
-| Throughput | 1 vector per slice per cycle | 1.000 (`FIGURE vectors_per_cycle`) | r04 |
-| SLVT share of cells | at most 32% | 4.5% of the unit | r05 |
-| Slice utilization | 50% at floorplan (A), 56% (B) | A: 48.3% at floorplan, 56.0% routed; B not built | r01, r05 |
-| Outline | about 4:1 | 568.51 x 138.96 um (4.09) | r01 |
-| Channel between slices | at most 12 um | 10.37 um | r05 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 11.0% (open) | r04, r05 |
-| Placed cells | about 113,000 | 134,701 (4 x 25,935 + 30,961), the top's largely hold padding at the key inputs | r03, r05 |
-| SRAM macros | 36 | 36 (32 table banks, 4 spill SRAMs) | r01 |
+Open items and why:
+
+- B flat `func` setup: -63.7 ps from `scan_in[0]` to slice 0's first chain flop, -28.1 ps from `scan_in[1]`, -22.3 ps from slice 0 to `scan_out[0]`. The scan ports sit on the east edge and slice 0 at the west end, 560 um away; in A these paths meet timing. Not yet repaired.
+- B sign-off: the slice's run was in progress when this was written; the top's has not run on the final layout.
+- Clean-checkout `make signoff` and `signoff run --release`: a first clean run showed that `--release` refuses `--record` ("CI and releases compare figures with the record"), and a second was stopped when revision B's first whole run failed `frozen` logic, which led to keeping the synthesized logic through repair and laying every level out again.
+- Hand-off views (`make handoff`) were built and checked for the earlier layouts; they are not rebuilt for the final ones.
+- DRC: further draws (`make drc-seeds`) ran on earlier layouts only (r06); on the final layouts each level has the whole run's one draw.
+
+| Target | Limit | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Core clock, 850 MHz at SS (1.176 ns) | setup and hold met | slice +60.6 / +8.8 ps, top +46.7 / +10.1 ps (sign-off); flat +46.5 ps SS, +7.4 ps FF | flat -63.7 ps SS (scan ports, open), +9.0 ps FF | r07 |
+| Insertion delay, clk to every flop and SRAM | at most 600 ps | 461.4 ps (flat, SS) | 507.7 ps (flat, SS) | r07 |
+| Clock skew across the unit | at most 100 ps | 74.3 ps (flat, SS) | 75.7 ps (flat, SS) | r07 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.21%, top 1.99% VDD / 2.12% VSS | not run on the final layout | r07 |
+| SLVT share of cells | at most 32% | 4.8% of the unit | 4.7% | r07 |
+| Slice utilization at floorplan | 50% (A), 56% (B) | 50.0% (die 131.76 x 90.72 um) | 56.3% (131.76 x 81.00 um) | r07 |
+| Unit die | goal windows | 568.51 x 135.72 um, 77,158 um2 | 568.51 x 126.00 um, 71,633 um2 | r07 |
+| Pins on the kept edges | unchanged in B | - | identical (`make check-pins`) | r07 |
+| Throughput | 1 vector per slice per cycle | 1.000 | same netlist | r07 |
+| Placed cells | about 113,000 | 150,741 (4 x 27,891 + 39,177) | 153,363 (4 x 27,942 + 41,595) | r07 |
+| SRAM macros | 36 | 36 | 36 | r01 |
+
+Figures marked "flat" come from the project's own flat timing of the whole unit (`make checks`), which reads both levels' netlists and parasitics with the four slices by instance; the sign-off command times the top against the slice's timing views. Every figure comes from the layouts built by the flow at the commit that records run r07.
+
+Placed cells by class (`make report-cells`, revision A; B in r07):
+
+| Class | `ucu_slice` (each) | `ucu` |
+|---|---|---|
+| Synthesized logic | 15,156 | 10,562 |
+| Scan flops | 6,672 | 5,368 |
+| Clock tree | 396 | 303 |
+| Timing repair | 1,258 | 8,809 |
+| Port buffers | 444 | 1,331 |
+| Hold repair | 1,511 | 6,435 |
+| Taps and ties | 2,454 | 6,369 |
+| Total | 27,891 | 39,177 |
+
+The unit has 150,741 placed cells against the planned 113,000. The excess is the top's timing repair on the 568 um strip's long wires, hold cells on the 2,120 key-input staging registers, which the flat unit's input budgets need at FF (run r06), and taps and ties on all five levels.
+
+## What was and wasn't checked
+
+- Every sign-off check ran in full on both levels of revision A (r07). Revision B's runs on the final layouts were not complete. The DRC deck judges a fifth of a die's 10 um windows in one draw (36 of the slice's 140, 160 of the top's 798); on an earlier layout of the slice the whole run's draw and one further draw covered 53 of 140 windows together, and every further draw on the earlier layouts passed (r07). The rest of the windows were not checked.
+- ASAP7 has no LVS deck here: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. The flow's `make lvs` fails as installed and is not used.
+- The SRAMs are the kit's fakeram and fakeregfile models: typical timing only (derated by sign-off), no layout and no power model, each counted at 3 mW. Their timing, the power and the drop are estimates.
+- The drop assumes the processor's bumps as `signoff/bumps_a.toml` and `signoff/bumps_b.toml` give them (doc/integration.rst, Power).
+- Mutants that no port can show are listed with their reason in r06 and r07; none is taken out of the draw.
 
 ## Using it
 
-The required tools are the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures, Python 3 and GNU make. `build/` may be a link to a scratch folder; everything in it is rebuilt from the repository.
+The required tools are the sign-off command `signoff`, which is the project's sign-off and whose verdict SIGNOFF PASS alone counts; the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`; OpenROAD and KLayout for pictures and GDS; ImageMagick for the README's small picture; Python 3 with the `klayout` module (`$PYTHON_EXE`); and GNU make. `build/` may be a link to a scratch folder; everything in it is rebuilt from the repository.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, the slice's flow with its equivalence proof, early sign-off of every level, and the floorplan check |
-| `make slice-final`, `make top-final` | Synthesis and layout of one level to its final database and GDS |
-| `make checks` | The project's own checks on the final layouts: flat timing, insertion and skew, Vt mix, floorplan, scan flush, four-state reset |
-| `make signoff` | Rebuilds every level, runs the sign-off command on the slice and the top, then `make checks` |
+| `make signoff` | Rebuilds every level of both revisions to GDS, runs the sign-off command on each, then `make checks`; `SIGNOFF_FLAGS=--record` records the figures |
+| `make checks` | The project's own checks on the final layouts of both revisions (`REV=a` or `REV=b` for one): flat timing with insertion and skew, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparison of B against A |
+| `make slice-final`, `make top-final`, `make slice-b-final`, `make top-b-final` | Synthesis and layout of one level to its final database and GDS |
+| `make handoff` | The hand-off views of both revisions (doc/integration.rst, Views) |
+| `make drc-seeds`, `make report-drc` | Further DRC draws on every final GDS, and the windows that all draws covered |
+| `make report-cells` | Placed cells of each level by class |
 | `make sim` | Every testbench run in the simulator |
-| `signoff run signoff/ucu_slice.toml` | Sign-off of one level |
+| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`) |
 
-The sign-off command `signoff` is the project's sign-off, and only its verdict SIGNOFF PASS counts. The tools behind each step, with their versions, are listed in `tools/README.rst`.
+The tools behind each step, with their versions, are listed in `tools/README.rst`.
 
 ## Layout of the repository
 
@@ -45,11 +81,11 @@ The sign-off command `signoff` is the project's sign-off, and only its verdict S
 | `macros/` | Behavioural models of the two SRAM macros |
 | `tb/` | The top-level testbench and the reference model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Layout scripts, one a stage |
+| `flow/` | Layout scripts, one a stage, and the hand-off views |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations, the locked limits, the bump tables and the pending list |
 | `designs/` | Design descriptions for sign-off |
-| `checks/` | The project's own short checks |
+| `checks/` | The project's own short checks and reports |
 | `tests/` | Benches of the own checks (scan shift, four-state reset) |
 | `doc/` | The plan, the interface specification, the review table and integration notes |
-| `runs/` | Run table and run records |
+| `runs/` | Run table, run records, sign-off excerpts and layout pictures |
