@@ -40,6 +40,8 @@ The DRC deck drew 36 of the slice's 140 windows and 160 of the top's 798 in each
 Flat timing
 -----------
 
+On revision A's final layouts every own check passed, each run on its own (``make check-floorplan check-vt check-flat check-scan check-xcheck REV=a`` and ``make check-pins``): the floorplan check with 0 misses, SLVT 4.8% of the unit, flat timing in both modes, all ten scan chains flushed (``SCAN PASS: 10 chains flushed``), and no control output unknown after the resets on the RTL and on the flat netlist (``XCHECK PASS``, key ports ready 132 cycles after reset). On revision B, ``check-flat`` fails as below; its other checks were not run on the final layouts.
+
 ``make checks`` flat timing on the final layouts (both netlists with their parasitics, the four slices by instance):
 
 .. list-table::
