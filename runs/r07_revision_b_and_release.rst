@@ -33,7 +33,10 @@ Each run was made on the development build with ``--record``, one at a time:
    ucu_slice_b  SIGNOFF PASS ucu_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
                 figures: ... die_area_um2=10673 power_mw=70.909 setup_slack_ns=0.06034 hold_slack_ns=0.009474
                 ir: drop/VDD 0.198 %, drop/VSS 0.25443 % (at most 0.5); frozen: 0 changes (logic, ports, pin_order)
-   ucu_b        started after the last layout change; not finished when this record was written
+   ucu_b        SIGNOFF FAIL ucu_b (not signed off): 28 passed; failed: ir, slack
+                fail setup/func/SS: -0.075694 ns, scan_in[0] to gen_slice[0].u_slice/scan_in[0]; 2 of 12060 endpoints miss
+                fail output_setup/func/SS: -0.025325 ns, gen_slice[0].u_slice/scan_out[0] to scan_out[0]; 2 of 247 miss
+                fail drop/VSS: 2.5316 % (at most 2.5), 17.7 mV at gen_slice[0].u_slice (71.064, 50.193); VDD passed
 
 The DRC deck drew 36 of the slice's 140 windows and 160 of the top's 798 in each whole run.
 
@@ -224,7 +227,7 @@ Mutant survivors at the top
 What was not run
 ----------------
 
-- ``ucu_b``'s whole sign-off run on the final layout had not finished, and B's flat ``shift`` timing neither.
+- ``ucu_b`` fails sign-off on the final layout: the scan ports' setup to and from slice 0 (the same paths as the flat miss) and the drop on VSS, 2.53% at slice 0's feed node, where B's shorter die leaves the southern row of bumps overhanging its edge (``signoff/bumps_b.toml``). Neither has been worked on yet. B's flat ``shift`` timing had not finished.
 - ``make signoff`` from a clean checkout: a first run showed that ``--release`` refuses ``--record`` ("SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own"); a second was stopped when B's ``frozen`` failure above meant laying every level out again. Its final layouts equalled the development build's byte for byte (DEF, GDS and netlist of all four levels), before that change.
 - ``signoff run --release`` on any level, and release 1.0.
 - The hand-off views and further DRC draws on the final layouts.

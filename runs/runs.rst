@@ -168,8 +168,8 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - 4,329
    * - r07
      - ``ucu_b``
-     - flow and flat timing; sign-off not finished
-     - -63.7 (flat)
+     - sign-off, FAIL (slack, ir)
+     - -75.7
      - -
      - +9.0 (flat)
      - -

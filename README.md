@@ -6,12 +6,12 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 
 ## Status
 
-**Revision A is signed off; revision B is not, and release 1.0 has not been made.** Both levels of revision A give SIGNOFF PASS on their final layouts with the figures recorded (run r07), and the flat timing, skew, Vt, pin and floorplan checks pass on them. Revision B is laid out at both levels from A's netlist, its pins on the kept edges match A's exactly (`make check-pins` PASS), and its flat skew is 75.7 ps, but its flat `func` setup misses by 63.7 ps on the scan ports' paths to and from slice 0, and its sign-off runs on the final layouts had not finished (r07). The clean-checkout `make signoff`, the `--release` runs and the hand-off views of the final layouts are not done. The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
+**Revision A is signed off; revision B is not, and release 1.0 has not been made.** Both levels of revision A give SIGNOFF PASS on their final layouts with the figures recorded (run r07), and the flat timing, skew, Vt, pin and floorplan checks pass on them. Revision B is laid out at both levels from A's netlist, its pins on the kept edges match A's exactly (`make check-pins` PASS), and its flat skew is 75.7 ps, but its flat `func` setup misses by 63.7 ps on the scan ports' paths to and from slice 0, and its top fails sign-off on those paths and on the VSS drop, 2.53% (r07). The clean-checkout `make signoff`, the `--release` runs and the hand-off views of the final layouts are not done. The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
 
 Open items and why:
 
 - B flat `func` setup: -63.7 ps from `scan_in[0]` to slice 0's first chain flop, -28.1 ps from `scan_in[1]`, -22.3 ps from slice 0 to `scan_out[0]`. The scan ports sit on the east edge and slice 0 at the west end, 560 um away; in A these paths meet timing. Not yet repaired.
-- B sign-off: the slice's run was in progress when this was written; the top's has not run on the final layout.
+- B sign-off: `ucu_slice_b` SIGNOFF PASS; `ucu_b` SIGNOFF FAIL on the same scan-port setup paths (-75.7 ps) and on the drop on VSS, 2.53% against 2.5% at slice 0's feed node, where the southern bumps overhang B's shorter die (r07).
 - Clean-checkout `make signoff` and `signoff run --release`: a first clean run showed that `--release` refuses `--record` ("CI and releases compare figures with the record"), and a second was stopped when revision B's first whole run failed `frozen` logic, which led to keeping the synthesized logic through repair and laying every level out again.
 - Hand-off views (`make handoff`) were built and checked for the earlier layouts; they are not rebuilt for the final ones.
 - DRC: further draws (`make drc-seeds`) ran on earlier layouts only (r06); on the final layouts each level has the whole run's one draw.
@@ -21,7 +21,7 @@ Open items and why:
 | Core clock, 850 MHz at SS (1.176 ns) | setup and hold met | slice +60.6 / +8.8 ps, top +46.7 / +10.1 ps (sign-off); flat +46.5 ps SS, +7.4 ps FF | flat -63.7 ps SS (scan ports, open), +9.0 ps FF | r07 |
 | Insertion delay, clk to every flop and SRAM | at most 600 ps | 461.4 ps (flat, SS) | 507.7 ps (flat, SS) | r07 |
 | Clock skew across the unit | at most 100 ps | 74.3 ps (flat, SS) | 75.7 ps (flat, SS) | r07 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.21%, top 1.99% VDD / 2.12% VSS | not run on the final layout | r07 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.21%, top 1.99% VDD / 2.12% VSS | slice 0.25%; top 2.53% on VSS (open), VDD within 2.5% | r07 |
 | SLVT share of cells | at most 32% | 4.8% of the unit | 4.7% | r07 |
 | Slice utilization at floorplan | 50% (A), 56% (B) | 50.0% (die 131.76 x 90.72 um) | 56.3% (131.76 x 81.00 um) | r07 |
 | Unit die | goal windows | 568.51 x 135.72 um, 77,158 um2 | 568.51 x 126.00 um, 71,633 um2 | r07 |
