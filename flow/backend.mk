@@ -17,21 +17,32 @@ SLICE_LIB_FAST := $(SLICE_VIEWS)/ucu_slice_fast.lib
 block_libs_fast_ucu := $(SLICE_LIB_FAST)
 block_libs_fast_ucu_b := $(SLICE_VIEWS_B)/ucu_slice_fast.lib
 
+# A level with an ECO file gets a stage that mends the routed database
+# before the final one
+ECO_LEVELS := $(patsubst flow/%.eco.tcl,%,$(wildcard flow/*.eco.tcl))
+input_5_3_eco := 5_2_route.odb
+script_5_3_eco := flow/eco.tcl
+$(foreach level,$(ECO_LEVELS),$(eval input_6_final_$(level) := 5_3_eco.odb))
+stage_input = $(or $(input_$(2)_$(1)),$(input_$(2)))
+
 define backend_stage
 $(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_FAST) $(DONT_USE_CELLS)
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(input_$(2)) $(script_$(2)) flow/load.tcl flow/corners.tcl $(cfg_files_$(1)) \
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(call stage_input,$(1),$(2)) $(script_$(2)) flow/load.tcl flow/corners.tcl $(cfg_files_$(1)) \
   $(call sdc_for,$(1)) $(MACRO_LEFS) $(MACRO_LIBS) $(block_lefs_$(1)) $(block_libs_$(1)) $(block_libs_fast_$(1)) \
   $(block_clock_$(1)) FORCE
 	$$(write_stamp)
 
 $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	$(call layout_env,$(1),$(2),$(BUILD)/$(1)/$(input_$(2))) BLOCK_LIBS_FAST="$(block_libs_fast_$(1))" \
+	$(call layout_env,$(1),$(2),$(BUILD)/$(1)/$(call stage_input,$(1),$(2))) BLOCK_LIBS_FAST="$(block_libs_fast_$(1))" \
+	$(if $(filter 5_3_eco,$(2)),ECO_CFG=flow/$(1).eco.tcl) \
 	$$(call layout_run,$(script_$(2)),$(BUILD)/$(1)/logs/$(2).log)
-	@grep -E '^($(2)|cts|route|finish):' $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -E '^($(2)|cts|route|finish|eco):' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(level),$(stage)))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call backend_stage,$(level),5_3_eco)))
+$(foreach level,$(ECO_LEVELS),$(eval $(BUILD)/$(level)/5_3_eco.stamp: flow/$(level).eco.tcl))
 
 # The final netlist, the pin list and the blocks' mean clock arrival come
 # with the final database, the scan chain order with the first placement
