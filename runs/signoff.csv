@@ -14,19 +14,19 @@ ucu,synth_cells,15965
 ucu,timed_endpoints,24611
 ucu,wire_length_um,284118
 ucu_b,bench_vectors_per_cycle,1
-ucu_b,cell_area_um2,4529.13
+ucu_b,cell_area_um2,4522.83
 ucu_b,core_area_um2,70646.7
 ucu_b,die_area_um2,71632.5
 ucu_b,excepted_endpoints,186
 ucu_b,exceptions,12
-ucu_b,hold_slack_ns,0.009886
+ucu_b,hold_slack_ns,0.010274
 ucu_b,max_delays_ns,1.176
 ucu_b,period_ns,1.176
-ucu_b,power_mw,310.563
-ucu_b,setup_slack_ns,-0.075694
+ucu_b,power_mw,310.562
+ucu_b,setup_slack_ns,0.060843
 ucu_b,synth_cells,15965
 ucu_b,timed_endpoints,24611
-ucu_b,wire_length_um,310278
+ucu_b,wire_length_um,309889
 ucu_slice,bench_vectors_per_cycle,1
 ucu_slice,cell_area_um2,4310.17
 ucu_slice,core_area_um2,11337.4
