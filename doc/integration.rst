@@ -40,7 +40,7 @@ Clock
 
 ``clk`` enters at the centre of the north edge and ``hclk`` on the east edge. The unit's own tree reaches every flop and SRAM within 600 ps of the ``clk`` port at the slow corner, with a skew of at most 100 ps.
 
-The unit's clock insertion, as the Liberty views carry it (``report_clock_latency`` in each view's session of ``make handoff``, rising edge, earliest to latest, from the port to the top's registers and, through the slices' own views, to the slices' registers). These figures come from the layouts before repair was made to keep the synthesized logic (run r07); the views of the final layouts are not rebuilt yet. The sign-off command's mean arrival at the top's own registers, which the port budgets count from, was 462.2 ps at SS, 339.6 ps at TT and 267.9 ps at FF on that layout of revision A, and is 389.1 ps at SS on the final one (run r07). The Liberty views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
+The unit's clock insertion, as the Liberty views of the final layouts carry it (``report_clock_latency`` in each view's session of ``make handoff``, rising edge, earliest to latest, from the port to the top's registers and, through the slices' own views, to the slices' registers; run r08). The Liberty views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -51,20 +51,20 @@ The unit's clock insertion, as the Liberty views carry it (``report_clock_latenc
      - ``hclk``, A
      - ``hclk``, B
    * - SS
-     - 362.7 to 487.1 ps
-     - 354.9 to 483.7 ps
-     - 67.9 to 79.9 ps
-     - 65.0 to 76.6 ps
+     - 326.2 to 446.2 ps
+     - 355.8 to 482.6 ps
+     - 99.6 to 116.4 ps
+     - 67.8 to 80.3 ps
    * - TT
-     - 268.1 to 364.6 ps
-     - 259.5 to 363.3 ps
-     - 52.5 to 62.1 ps
-     - 49.8 to 58.8 ps
+     - 237.1 to 333.3 ps
+     - 257.4 to 362.8 ps
+     - 74.8 to 87.7 ps
+     - 52.6 to 62.6 ps
    * - FF
-     - 210.2 to 293.1 ps
-     - 201.9 to 293.2 ps
-     - 43.1 to 51.4 ps
-     - 40.6 to 48.3 ps
+     - 185.2 to 268.3 ps
+     - 199.4 to 296.2 ps
+     - 60.1 to 70.9 ps
+     - 43.3 to 51.9 ps
 
 The port budgets count from the mean clock arrival at the unit's own registers, not from the ``clk`` port. For the budgets to hold in silicon, the chip's tree must deliver ``clk`` to the unit's port early by the unit's mean insertion delay relative to the neighbouring registers, so that the unit's registers and the neighbours' are clocked together. The Liberty views give that insertion delay at each corner. A port register clocked ahead of the unit's mean is held to the mean by the sign-off clock check (within 5% of the period) and repaired for hold against it.
 
@@ -81,9 +81,9 @@ Scan
 Power
 -----
 
-The unit takes its supply on M9 straps from the processor's bumps, one per rail every 50 um in both directions, each a 16 um pad over an M9 strap, with a row of bumps over every slice's bank row. The drop analysis assumed exactly these bumps, and the chip must provide them:
+The unit takes its supply on M9 straps from the processor's bumps, one per rail every 50 um in both directions, each a 16 um pad over three M9 straps of its net, with a row of bumps over every slice's bank row. The drop analysis assumed exactly these bumps, and the chip must provide them:
 
-* VDD bumps at x = 12.28 um + 50 um n and VSS bumps at x = 9.08 um + 50 um n, n = 0 to 11, both at y = 17, 67 and 117 um, measured from the south-west corner of revision A's die (``signoff/bumps_a.toml``, written by ``flow/bumps.py``, which takes each pad as three feed points 8 um apart along its strap).
+* VDD bumps at x = 12.205 um + 50 um n and VSS bumps at x = 9.08 um + 50 um n, n = 0 to 11, both at y = 17, 67 and 117 um, measured from the south-west corner of revision A's die (``signoff/bumps_a.toml``, written by ``flow/bumps.py``). Each pad is centred on an M9 strap of its net and also covers the straps 6.25 um to either side, and the analysis feeds each of the three at three points 8 um apart along it.
 * Revision B keeps A's coordinate frame: its die runs from y = 9.72 um to 135.72 um, the bumps stand at the same places, and a pad that overhangs B's south edge feeds the straps where it lies over them (``signoff/bumps_b.toml``).
 
 The static drop within the unit is held to 2.5% of the supply at the top and 0.5% in each slice, which leaves the rest of the 3% rail budget to the chip. Every SRAM is counted at 3 mW. At those bumps revision A drops 1.99% on VDD and 2.12% on VSS (run r07); revision B's drop on its final layout is not measured yet.

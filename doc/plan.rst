@@ -195,7 +195,7 @@ Layers: the slices route on M1 to M6 with supply straps on M5 and M6 and their s
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The 3% static drop limit for each rail is shared as 2.5% for the top and 0.5% for the slice, because the two drops add. Every SRAM is counted at 3 mW, the worst case while the tables are updated or drained. The slice is fed from above over its M6 straps, so its own drop is small. For analysis the top is fed from the processor's bumps, one per rail every 50 um in both directions, each a 16 um pad on an M9 strap, with a row of bumps over every slice's bank row (``signoff/bumps_a.toml``, written by ``flow/bumps.py``).
+The 3% static drop limit for each rail is shared as 2.5% for the top and 0.5% for the slice, because the two drops add. Every SRAM is counted at 3 mW, the worst case while the tables are updated or drained. The slice is fed from above over its M6 straps, so its own drop is small. For analysis the top is fed from the processor's bumps, one per rail every 50 um in both directions, each a 16 um pad that covers three M9 straps of its net, with a row of bumps over every slice's bank row (``signoff/bumps_a.toml``, written by ``flow/bumps.py``). The analysis feeds each of those straps at three points 8 um apart along it.
 
 The current that the mesh carries comes from the slices' own runs: each slice draws 70.8 mW, 101 mA at 0.7 V, over 11,953 um2 (8.5 uA/um2, about 5.9 W/mm2), 3.4 times the plan's first estimate, which counted its SRAMs alone. The four spill SRAMs add 3 mW each and the top's own logic about 15 mW, so the unit draws about 440 mA, and 2.5% of the supply is 17.5 mV.
 
@@ -204,4 +204,4 @@ The mesh follows from two parts of the drop.
 * Spreading from the bumps. Over a square lattice of bumps at a pitch L, with a load of J per unit area and a mesh of sheet resistance R, the worst drop lies midway between bumps and is about 0.19 J L2 R. A set of straps of width w at a pitch p has an effective sheet resistance of Rsq p / w along the straps, with Rsq = 0.401 ohm/sq on M7 to M9 in the sign-off extraction. The first mesh (M8 straps at 27 um and M9 straps at 50 um) gave about 7 and 13 ohm/sq, 35 mV or more over a slice. M8 and M9 straps of 2.0 um, 1.125 um apart (the rules ask for 1.0 um beside a strap of 1.0 um or wider), at a pitch of 6.25 um for each net, give 1.25 ohm/sq, and 0.19 x 8.5 uA/um2 x (50 um)2 x 1.25 ohm/sq = 5.0 mV, 0.7%.
 * Entry into each slice. The slice takes its current through its 17 M6 supply straps for each net. The analysis places each slice's current on one node of each strap, at the slice's centre, so about 6 mA enters each strap at one point. A V6 cut has 8.2 ohm and a V7 cut 8.2 ohm (V8 6.3 ohm), so the array at a single M6 to M7 crossing costs a few ohms, and 6 mA through it is over 10 mV. With M7 straps at 10.8 um only one or two crossings lie near each node. Over the slices, M7 carries almost no top signal, so there it is a dense supply layer: 0.544 um straps at a pitch of 2.16 um for each net, with a V6 array at every crossing of a slice's M6 straps. The current then enters each M6 strap through several crossings within a few um of the node.
 
-The attempts, each measured by the sign-off command's own drop with the slices at the power of their own runs, are in run r06: the first mesh 11.0% on VDD; M8 and M9 widened to 2.0 um at 6.25 um, 4.4%, with every node beyond 0.8% lying at a slice's feed nodes; with the dense M7 over the slices added, 2.0% on VDD and 2.1% on VSS, which is kept. A still denser M7 (1.44 um) is also recorded there.
+The attempts, each measured by the sign-off command's own drop with the slices at the power of their own runs, are in run r06: the first mesh 11.0% on VDD; M8 and M9 widened to 2.0 um at 6.25 um, 4.4%, with every node beyond 0.8% lying at a slice's feed nodes; with the dense M7 over the slices added, 2.0% on VDD and 2.1% on VSS, which is kept. A still denser M7 (1.44 um) is also recorded there. Those runs fed each pad through the one strap under its centre. Revision B's top then dropped 2.53% on VSS, so the feed was modelled as the pad lies, over its three straps (run r08): the final layouts drop 1.47% and 1.59% in A and 1.72% and 1.92% in B on VDD and VSS, in drop-only runs.
