@@ -86,10 +86,11 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call gds_level,$(level))))
 
-# Pictures of the routed levels, kept with the runs
-.SECONDARY: $(LEVELS:%=$(BUILD)/%/images/5_2_route.png)
-runs/img/%_route.png: $(BUILD)/%/images/5_2_route.png
-	cp $< $@
+# Pictures of the routed levels before fill, after the ECO where there is
+# one, kept with the runs
+routed_stage = $(basename $(call stage_input,$(1),6_final))
+.SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/$(call routed_stage,$(level)).png)
+$(foreach level,$(LEVELS),$(eval runs/img/$(level)_route.png: $(BUILD)/$(level)/images/$(call routed_stage,$(level)).png ; cp $$< $$@))
 
 # The README's picture: the routed unit at most 1,600 pixels wide
 runs/img/ucu_route_small.png: runs/img/ucu_route.png
