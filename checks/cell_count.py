@@ -8,7 +8,7 @@ CLASSES = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|clkmacro|cts)")),
     ("hold repair", re.compile(r"^hold\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
-    ("timing repair", re.compile(r"^(load_slew|rebuffer|remap|max_length|max_cap|wire|split|gate_clone)\d")),
+    ("timing repair", re.compile(r"^(load_slew|rebuffer|remap|max_length|max_cap|wire|split|gate_clone|eco_\w+?)\d")),
 ]
 
 
