@@ -86,7 +86,7 @@ The unit takes its supply on M9 straps from the processor's bumps, one per rail 
 * VDD bumps at x = 12.205 um + 50 um n and VSS bumps at x = 9.08 um + 50 um n, n = 0 to 11, both at y = 17, 67 and 117 um, measured from the south-west corner of revision A's die (``signoff/bumps_a.toml``, written by ``flow/bumps.py``). Each pad is centred on an M9 strap of its net and also covers the straps 6.25 um to either side, and the analysis feeds each of the three at three points 8 um apart along it.
 * Revision B keeps A's coordinate frame: its die runs from y = 9.72 um to 135.72 um, the bumps stand at the same places, and a pad that overhangs B's south edge feeds the straps where it lies over them (``signoff/bumps_b.toml``).
 
-The static drop within the unit is held to 2.5% of the supply at the top and 0.5% in each slice, which leaves the rest of the 3% rail budget to the chip. Every SRAM is counted at 3 mW. At those bumps revision A drops 1.99% on VDD and 2.12% on VSS (run r07); revision B's drop on its final layout is not measured yet.
+The static drop within the unit is held to 2.5% of the supply at the top and 0.5% in each slice, which leaves the rest of the 3% rail budget to the chip. Every SRAM is counted at 3 mW. At those bumps the final layouts drop 1.47% on VDD and 1.59% on VSS in revision A, and 1.72% and 1.92% in revision B (run r08), in each case at a slice's feed node.
 
 Ordering rules for the consumer
 -------------------------------

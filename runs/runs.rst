@@ -176,5 +176,15 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - -
      - -
      - -
+   * - r08
+     - ``ucu_b``
+     - ECO, sign-off, PASS
+     - +60.8
+     - 0
+     - +10.3
+     - -
+     - 0 judged
+     - 35,642
+     - 4,523
 
-Sign-off slack (r04 to r07) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.
+Sign-off slack (r04 to r08) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.
