@@ -449,7 +449,7 @@ signoff: slice-final slice-views top-final slice-b-final slice-b-views top-b-fin
 	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -1 build/signoff/$$level.log 2>/dev/null || true); \
 	  summary="$$summary $$level $${verdict:-no verdict},"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	done; \
 	if $(MAKE) --no-print-directory checks; then summary="$$summary checks PASS"; \
 	else summary="$$summary checks FAIL"; status=1; fi; \
