@@ -147,7 +147,24 @@ Hand-off views
 
    ucu, slow corner:  clk 326.2 to 446.2 ps (A), 355.8 to 482.6 ps (B); hclk 99.6 to 116.4 ps (A), 67.8 to 80.3 ps (B)
 
+Clean-checkout release run
+--------------------------
+
+A fresh clone of commit ``5587458``, with ``build/`` linked to an empty folder, ran ``make -j2 signoff THREADS=14 SIGNOFF_FLAGS=--release``. It laid out all four levels in 8 minutes, ran the sign-off command with ``--release`` on each level in turn, then ``make checks``, in 2 h 15 min 41 s of wall time (peak memory 12.8 GB). The final DEF, GDS and netlist of every level equal the development build's byte for byte, so every figure in this record and in the README is reproduced from the repository.
+
+.. code-block:: text
+
+   signoff summary: ucu_slice SIGNOFF PASS ucu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+                    ucu SIGNOFF PASS ucu: 30 passed; not applicable: frozen, antenna, rebuilt, faults,
+                    ucu_slice_b SIGNOFF PASS ucu_slice_b: 30 passed; not applicable: antenna, rebuilt, levels, faults,
+                    ucu_b SIGNOFF PASS ucu_b: 31 passed; not applicable: antenna, rebuilt, faults, checks PASS
+   ucu      ir: drop/VDD 1.4693 %, 10.3 mV; drop/VSS 1.5936 %, 11.2 mV, both at gen_slice[3].u_slice (at most 2.5)
+   ucu_b    ir: drop/VDD 1.7176 %, 12 mV; drop/VSS 1.9159 %, 13.4 mV, both at gen_slice[3].u_slice
+   record:  every figure of every level equal to runs/signoff.csv within its tolerance
+
+Each ``--release`` run compared the locked limits (``lock``, 2 of 2) and its figures with the record (``record``, PASS). The run still ended with make's exit status 2: its summary compared each verdict line with ``SIGNOFF PASS`` whole, while the command writes ``SIGNOFF PASS LEVEL: N passed; ...``. The summary now reads the verdict by its start (commit ``55601fd``), which passes the release run's four logs and fails a copy with one verdict changed to ``SIGNOFF FAIL`` or one log removed. The whole run was not repeated after that fix. An earlier clean run, started from a folder with no locked limits beside it, was stopped after the slice's sign-off, so that ``lock`` would be compared.
+
 What was not run
 ----------------
 
-The whole sign-off run of revision A was not repeated with the new bump tables; its drop under them comes from the drop-only run above and from the release run below.
+- The development sign-off run of revision A was not repeated with the new bump tables; A's drop under them comes from the drop-only run and the release run, which agree.

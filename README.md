@@ -6,33 +6,27 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 
 ## Status
 
-**Revision A is signed off; revision B is not, and release 1.0 has not been made.** Both levels of revision A give SIGNOFF PASS on their final layouts with the figures recorded (run r07), and the flat timing, skew, Vt, pin and floorplan checks pass on them. Revision B is laid out at both levels from A's netlist, its pins on the kept edges match A's exactly (`make check-pins` PASS), and its flat skew is 75.7 ps, but its flat `func` setup misses by 63.7 ps on the scan ports' paths to and from slice 0, and its top fails sign-off on those paths and on the VSS drop, 2.53% (r07). The clean-checkout `make signoff`, the `--release` runs and the hand-off views of the final layouts are not done. The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
+**Release 1.0: both revisions are signed off at both levels.** Every level gives SIGNOFF PASS on its final layout with its figures recorded (runs r07 and r08), and the project's own checks pass on both revisions: flat timing in both modes, insertion and skew, Vt mix, floorplan, scan flush, four-state reset and the pin comparison of B against A. Revision B's top reached that after an ECO on its routed database that buffers the scan ports' paths to slice 0 again, and after the drop analysis was given each bump pad's three M9 straps (r08). From a clean checkout of commit `5587458`, `make signoff` with `--release` rebuilt all four levels byte for byte as the development build, gave SIGNOFF PASS on each (29, 30, 30 and 31 checks passed), matched every recorded figure and passed `make checks`, in 2 h 16 min (r08). The run's own summary step still exited with an error, because it compared each verdict line whole; that is fixed, and the whole run was not repeated (r08). The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
 
-Open items and why:
-
-- B flat `func` setup: -63.7 ps from `scan_in[0]` to slice 0's first chain flop, -28.1 ps from `scan_in[1]`, -22.3 ps from slice 0 to `scan_out[0]`. The scan ports sit on the east edge and slice 0 at the west end, 560 um away; in A these paths meet timing. Not yet repaired.
-- B sign-off: `ucu_slice_b` SIGNOFF PASS; `ucu_b` SIGNOFF FAIL on the same scan-port setup paths (-75.7 ps) and on the drop on VSS, 2.53% against 2.5% at slice 0's feed node, where the southern bumps overhang B's shorter die (r07).
-- Clean-checkout `make signoff` and `signoff run --release`: a first clean run showed that `--release` refuses `--record` ("CI and releases compare figures with the record"), and a second was stopped when revision B's first whole run failed `frozen` logic, which led to keeping the synthesized logic through repair and laying every level out again.
-- Hand-off views (`make handoff`) were built and checked for the earlier layouts; they are not rebuilt for the final ones.
-- DRC: further draws (`make drc-seeds`) ran on earlier layouts only (r06); on the final layouts each level has the whole run's one draw.
+Nothing is open in `signoff/pending`. What the checks leave out is listed under "What was and wasn't checked" below.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock, 850 MHz at SS (1.176 ns) | setup and hold met | slice +60.6 / +8.8 ps, top +46.7 / +10.1 ps (sign-off); flat +46.5 ps SS, +7.4 ps FF | flat -63.7 ps SS (scan ports, open), +9.0 ps FF | r07 |
-| Insertion delay, clk to every flop and SRAM | at most 600 ps | 461.4 ps (flat, SS) | 507.7 ps (flat, SS) | r07 |
-| Clock skew across the unit | at most 100 ps | 74.3 ps (flat, SS) | 75.7 ps (flat, SS) | r07 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.21%, top 1.99% VDD / 2.12% VSS | slice 0.25%; top 2.53% on VSS (open), VDD within 2.5% | r07 |
-| SLVT share of cells | at most 32% | 4.8% of the unit | 4.7% | r07 |
+| Core clock, 850 MHz at SS (1.176 ns) | setup and hold met | slice +60.6 / +8.8 ps, top +46.7 / +10.1 ps (sign-off); flat +46.5 ps SS, +7.4 ps FF | slice +60.3 / +9.5 ps, top +60.8 / +10.3 ps (sign-off); flat +54.6 ps SS, +9.0 ps FF | r07, r08 |
+| Insertion delay, clk to every flop and SRAM | at most 600 ps | 461.4 ps (flat, SS) | 508.3 ps (flat, SS) | r08 |
+| Clock skew across the unit | at most 100 ps | 74.3 ps (flat, SS) | 75.6 ps (flat, SS) | r08 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.19% VDD / 0.21% VSS, top 1.47% / 1.59% | slice 0.20% / 0.25%, top 1.72% / 1.92% | r07, r08 |
+| SLVT share of cells | at most 32% | 4.8% of the unit | 4.7% | r08 |
 | Slice utilization at floorplan | 50% (A), 56% (B) | 50.0% (die 131.76 x 90.72 um) | 56.3% (131.76 x 81.00 um) | r07 |
 | Unit die | goal windows | 568.51 x 135.72 um, 77,158 um2 | 568.51 x 126.00 um, 71,633 um2 | r07 |
-| Pins on the kept edges | unchanged in B | - | identical (`make check-pins`) | r07 |
-| Throughput | 1 vector per slice per cycle | 1.000 | same netlist | r07 |
-| Placed cells | about 113,000 | 150,741 (4 x 27,891 + 39,177) | 153,363 (4 x 27,942 + 41,595) | r07 |
+| Pins on the kept edges | unchanged in B | - | identical (`make check-pins`) | r08 |
+| Throughput | 1 vector per slice per cycle | 1.000 | same netlist, 1.000 | r07, r08 |
+| Placed cells | about 113,000 | 150,741 (4 x 27,891 + 39,177) | 153,310 (4 x 27,942 + 41,542) | r07, r08 |
 | SRAM macros | 36 | 36 | 36 | r01 |
 
-Figures marked "flat" come from the project's own flat timing of the whole unit (`make checks`), which reads both levels' netlists and parasitics with the four slices by instance; the sign-off command times the top against the slice's timing views. Every figure comes from the layouts built by the flow at the commit that records run r07.
+Figures marked "flat" come from the project's own flat timing of the whole unit (`make checks`), which reads both levels' netlists and parasitics with the four slices by instance; the sign-off command times the top against the slice's timing views. Every figure comes from the layouts that the flow builds at the release commit.
 
-Placed cells by class (`make report-cells`, revision A; B in r07):
+Placed cells by class (`make report-cells`, revision A; B in r07 and r08):
 
 | Class | `ucu_slice` (each) | `ucu` |
 |---|---|---|
@@ -49,11 +43,11 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
-- Every sign-off check ran in full on both levels of revision A (r07). Revision B's runs on the final layouts were not complete. The DRC deck judges a fifth of a die's 10 um windows in one draw (36 of the slice's 140, 160 of the top's 798); on an earlier layout of the slice the whole run's draw and one further draw covered 53 of 140 windows together, and every further draw on the earlier layouts passed (r07). The rest of the windows were not checked.
+- Every sign-off check ran in full on all four levels, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08). The DRC deck judges about a fifth of a die's 10 um windows in one draw. Further draws (`make drc-seeds`, seeds named in r08) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together: DRC_COVERAGE. The rest of the windows were not checked.
 - ASAP7 has no LVS deck here: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. The flow's `make lvs` fails as installed and is not used.
 - The SRAMs are the kit's fakeram and fakeregfile models: typical timing only (derated by sign-off), no layout and no power model, each counted at 3 mW. Their timing, the power and the drop are estimates.
 - The drop assumes the processor's bumps as `signoff/bumps_a.toml` and `signoff/bumps_b.toml` give them (doc/integration.rst, Power).
-- Mutants that no port can show are listed with their reason in r06 and r07; none is taken out of the draw.
+- Mutants that no port can show are listed with their reason in r06 and r07 (the same four survive in r08); none is taken out of the draw.
 
 ## Using it
 
