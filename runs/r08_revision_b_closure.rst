@@ -147,6 +147,20 @@ Hand-off views
 
    ucu, slow corner:  clk 326.2 to 446.2 ps (A), 355.8 to 482.6 ps (B); hclk 99.6 to 116.4 ps (A), 67.8 to 80.3 ps (B)
 
+DRC draws
+---------
+
+Further draws (``signoff run ... --only drc --seed N``, into ``build/drc``) on the final GDS of each level all passed: ``ucu_slice`` seeds 2 and 3, ``ucu_slice_b`` seed 2, ``ucu`` seed 2 and ``ucu_b`` seed 2. ``make report-drc`` counts the windows that these and each whole run's draw covered together:
+
+.. code-block:: text
+
+   ucu_slice     whole 36, seed2 +16, seed3 +11: 63 of 140 windows (45.0%)
+   ucu           whole 160, seed2 +68:          228 of 798 (28.6%)
+   ucu_slice_b   whole 36, seed2 +17:            53 of 126 (42.1%)
+   ucu_b         whole 149, seed2 +64:          213 of 741 (28.7%)
+
+The other windows were not checked. Seed 3 of ``ucu_slice_b`` and further seeds of the tops were not run for lack of time.
+
 Clean-checkout release run
 --------------------------
 

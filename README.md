@@ -43,7 +43,7 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
-- Every sign-off check ran in full on all four levels, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08). The DRC deck judges about a fifth of a die's 10 um windows in one draw. Further draws (`make drc-seeds`, seeds named in r08) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together: DRC_COVERAGE. The rest of the windows were not checked.
+- Every sign-off check ran in full on all four levels, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08). The DRC deck judges about a fifth of a die's 10 um windows in one draw. Further draws (`make drc-seeds`, seeds named in r08) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together: 63 of 140 windows of `ucu_slice`, 228 of 798 of `ucu`, 53 of 126 of `ucu_slice_b` and 213 of 741 of `ucu_b` (r08). The rest of the windows were not checked.
 - ASAP7 has no LVS deck here: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. The flow's `make lvs` fails as installed and is not used.
 - The SRAMs are the kit's fakeram and fakeregfile models: typical timing only (derated by sign-off), no layout and no power model, each counted at 3 mW. Their timing, the power and the drop are estimates.
 - The drop assumes the processor's bumps as `signoff/bumps_a.toml` and `signoff/bumps_b.toml` give them (doc/integration.rst, Power).
