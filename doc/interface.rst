@@ -63,7 +63,7 @@ Ports
    * - ``spill_data``
      - out
      - 64
-     - One spill word, or 0 on an end marker
+     - One spill word, or the end marker's word
    * - ``spill_slice``
      - out
      - 2
@@ -165,7 +165,21 @@ After the last vector's keys are in the table, the slice drains. It reads every 
 
 Entry 0 is bits 63 to 0 and entry 1 bits 127 to 64. A beat has entry 0 valid whenever entry 1 is valid, and every beat but the last has at least one valid entry. The order of entries in a drain is free. Every drain ends with exactly one beat that has ``res_last`` = 1. That beat may carry valid entries, and has both entries invalid when nothing was left to send. An empty stream, in which no vector had a real key, still produces one such beat.
 
-The slice also sends an end marker on the spill-out port, with ``spill_last`` = 1 and ``spill_data`` = 0, behind every spill word of the stream. Spill words have the format:
+The slice also sends an end marker on the spill-out port, with ``spill_last`` = 1, behind every spill word of the stream. What the marker's ``spill_data`` holds depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``spill_data`` of an end marker
+   * - 1.0
+     - 0
+   * - 1.1
+     - Bits 15 to 0 hold the number of spill words of that slice's stream that left on the spill-out port before the marker, modulo 65,536. Bits 63 to 16 are 0.
+
+In release 1.1 each slice has its own count. It is cleared by ``rst_n`` and starts again at 0 after each end marker of its slice, so it counts exactly the words between the previous marker (or the reset) and this one. COMMAND bit 0 does not clear it. The consumer can compare the count with the spill words it received for the stream to detect lost words. End markers are not counted.
+
+Spill words have the format:
 
 .. list-table::
    :header-rows: 1
