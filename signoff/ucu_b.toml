@@ -25,3 +25,13 @@ start = "build/flow/ucu/6_final.def"
 keep = ["logic", "ports", "pin_order", "pins"]
 except = ["spill_*"]
 reason = "revision B is the netlist of revision A on a die whose south edge moved north, taking the spill port with it"
+
+# Runs that preload a table entry to a count near saturation through the
+# register file's model. The main bench may not reach into the design, so
+# they stand in a second build of it with the loader bound in.
+[[extra_bench]]
+top = "ucu_tb"
+files = ["tb/ucu_ref_pkg.sv", "tb/ucu_tb.sv"]
+defines = ["TABLE_PRELOAD"]
+timescale = "1ns/1ps"
+plusargs = ["+test=saturation"]

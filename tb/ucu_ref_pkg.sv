@@ -19,6 +19,14 @@ package ucu_ref_pkg;
   localparam logic [11:0] ADDR_COUNTERS = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h5543_0001;
 
+  // Table preload, taken by the loader bound into every bank's register file
+  int preload_slice;
+  int preload_bank;
+  int preload_index;
+  logic [63:0] preload_word;
+  int preload_taken;
+  event preload_request;
+
   typedef struct packed {
     logic [LANES-1:0][31:0] key;
     logic [LANES-1:0] mask;
@@ -319,6 +327,8 @@ package ucu_ref_pkg;
     int real_keys = 0;
     bit closed = 1'b0;
     bit exact = 1'b1;
+    bit saturates = 1'b0;
+    bit saturation_certain = 1'b1;
 
     // Expected
     longint total [logic [31:0]];
@@ -356,6 +366,14 @@ package ucu_ref_pkg;
 
     function void error(string text);
       errors.push_back($sformatf("%s: %s", name(), text));
+    endfunction
+
+    // An entry written into the table before the stream's first vector
+    function void preload(logic [31:0] key, longint count);
+      total[key] = count;
+      first_vector[key] = 0;
+      first_touch[entry_of(key)] = 0;
+      resident[entry_of(key)] = key;
     endfunction
 
     function void add_vector(vector_t v);
@@ -399,6 +417,9 @@ package ucu_ref_pkg;
           total[key] += run[key];
         else
           total[key] = run[key];
+        if (resident.exists(entry) && resident[entry] == key && total[key] > COUNT_MAX &&
+            total[key] - run[key] <= COUNT_MAX)
+          saturates = 1'b1;
         if (!first_vector.exists(key))
           first_vector[key] = vectors;
         if (!first_touch.exists(entry)) begin

@@ -1,5 +1,40 @@
 `timescale 1ns/1ps
 
+// Writes one entry of its bank's table when the bench asks. It is bound into the
+// register file by module name, because the netlists flatten the instance paths
+// of the banks into escaped names that no single hierarchical path reaches. The
+// main bench may not reach into the design, so the loader is built only into a
+// second bench, with TABLE_PRELOAD defined, for the runs that preload a count.
+`ifdef TABLE_PRELOAD
+module ucu_table_loader;
+  import ucu_ref_pkg::*;
+
+  int slice;
+  int bank;
+
+  function automatic int number_after(string path, string label);
+    for (int i = 0; i + label.len() < path.len(); i++)
+      if (path.substr(i, i + label.len() - 1) == label)
+        return path.substr(i + label.len(), path.len() - 1).atoi();
+    return -1;
+  endfunction
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    slice = number_after(path, "gen_slice[");
+    bank = number_after(path, "g_bank[");
+  end
+
+  always @(preload_request) begin
+    if (slice == preload_slice && bank == preload_bank) begin
+      fakeregfile_128x64.memory[preload_index] = preload_word;
+      preload_taken++;
+    end
+  end
+endmodule
+`endif
+
 // Self-checking top-level testbench of Pointer-UCU
 module ucu_tb;
   import ucu_ref_pkg::*;
@@ -137,6 +172,10 @@ module ucu_tb;
     .scan_out(scan_out)
   );
 
+`ifdef TABLE_PRELOAD
+  bind fakeregfile_128x64 ucu_table_loader u_loader ();
+`endif
+
   // ---------------------------------------------------------------------------
   // Errors and the end of a run
 
@@ -234,6 +273,11 @@ module ucu_tb;
   logic [31:0] count_spills [SLICES];
   logic [31:0] count_streams [SLICES];
   logic [31:0] count_at_fall [SLICES][4];
+
+  // SATURATED bits that must be set, and those that may be
+  logic [3:0] saturated_set = '0;
+  logic [3:0] saturated_maybe = '0;
+  logic [63:0] preloads [SLICES][$];
 
   // Reset tracking
   longint core_fall_clk = 0;
@@ -336,6 +380,23 @@ module ucu_tb;
     end
   endfunction
 
+  // A saturating update still in flight may land on either side of a clear
+  function automatic void clear_saturated(bit surely);
+    for (int s = 0; s < SLICES; s++) begin
+      bit in_flight;
+      in_flight = 1'b0;
+      for (int i = 0; i < streams[s].size(); i++) begin
+        if (streams[s][i].saturates) begin
+          in_flight = 1'b1;
+          streams[s][i].saturation_certain = 1'b0;
+        end
+      end
+      saturated_set[s] = 1'b0;
+      if (surely && !in_flight)
+        saturated_maybe[s] = 1'b0;
+    end
+  endfunction
+
   // Core reset: every stream in progress is lost
   always @(negedge rst_n) begin
     core_fall_clk = clk_edges;
@@ -350,12 +411,15 @@ module ucu_tb;
       count_at_fall[s][2] = count_spills[s];
       count_at_fall[s][3] = count_streams[s];
       streams[s].delete();
+      preloads[s].delete();
       current[s] = null;
       draining[s] = 1'b0;
       drain_pending[s] = 1'b0;
       passed_over[s] = 0;
     end
     clear_bench_counters();
+    saturated_set = '0;
+    saturated_maybe = '0;
   end
 
   always @(posedge rst_n) begin
@@ -442,8 +506,15 @@ module ucu_tb;
             current[s] = new(s, stream_number[s]);
             stream_number[s]++;
             streams[s].push_back(current[s]);
+            while (preloads[s].size() > 0) begin
+              logic [63:0] entry;
+              entry = preloads[s].pop_front();
+              current[s].preload(entry[31:0], longint'(entry[62:32]));
+            end
           end
           current[s].add_vector(vector);
+          if (current[s].saturates)
+            saturated_maybe[s] = 1'b1;
           count_vectors[s]++;
           count_keys[s] += 32'($countones(vector.mask));
           if (recording) begin
@@ -544,6 +615,8 @@ module ucu_tb;
         stream.check();
         flush_errors(stream);
         streams_checked++;
+        if (stream.saturates && stream.saturation_certain)
+          saturated_set[s] = 1'b1;
       end
     end
 
@@ -685,9 +758,8 @@ module ucu_tb;
           fail($sformatf("%s ended OKAY %0d hclk edges after rst_n fell", op.describe(), op.end_edge - core_fall_hclk));
         if (op.resp === 1'b0 && !op.write) begin
           if (op.addr == ADDR_SATURATED) begin
-            // No run reaches 2^31 - 1 updates of one entry, so SATURATED must read 0
-            if (op.rdata !== 32'h0)
-              fail($sformatf("SATURATED reads %08h, expected 0", op.rdata));
+            if ((op.rdata & op.low) !== op.low || (op.rdata & ~op.high) !== 32'h0)
+              fail($sformatf("SATURATED reads %08h, expected bits %08h set and none outside %08h", op.rdata, op.low, op.high));
           end else if (fell_during) begin
             if (op.rdata > bench_counter_at_fall(op.addr) && op.rdata > op.high)
               fail($sformatf("%s read %0d across a core reset, above both %0d and %0d", op.describe(), op.rdata,
@@ -745,8 +817,12 @@ module ucu_tb;
     if (hresetn !== 1'b1) begin
       // The port is in reset at this edge, so whatever was in flight is dropped
       if (bus_batch != null) begin
-        if (bus_data_op != null)
+        if (bus_data_op != null) begin
           bus_data_op.aborted = 1'b1;
+          if (bus_data_op.to_dut && bus_data_op.write && bus_data_op.addr == ADDR_COMMAND &&
+              bus_data_op.size == 3'd2 && bus_data_op.wdata[1])
+            clear_saturated(1'b0);
+        end
         if (bus_address_op != null)
           bus_address_op.aborted = 1'b1;
         for (int i = bus_issue; i < bus_batch.ops.size(); i++)
@@ -767,9 +843,18 @@ module ucu_tb;
           bus_data_op.done = 1'b1;
           bus_data_op.slice0_at_end = count_vectors[0];
           if (bus_data_op.to_dut && access_kind(bus_data_op.addr, bus_data_op.write, bus_data_op.size) == ACCESS_CORE &&
-              !bus_data_op.write && bus_data_op.addr != ADDR_SATURATED)
-            bus_data_op.high = bench_counter(bus_data_op.addr);
+              !bus_data_op.write) begin
+            if (bus_data_op.addr != ADDR_SATURATED) begin
+              bus_data_op.high = bench_counter(bus_data_op.addr);
+            end else begin
+              bus_data_op.low &= 32'(saturated_set);
+              bus_data_op.high |= 32'(saturated_maybe);
+            end
+          end
           check_op(bus_data_op);
+          if (bus_data_op.to_dut && bus_data_op.write && bus_data_op.addr == ADDR_COMMAND &&
+              bus_data_op.size == 3'd2 && bus_data_op.resp === 1'b0 && bus_data_op.wdata[1])
+            clear_saturated(1'b1);
           bus_data_op = null;
           other_next = 1'b0;
         end else begin
@@ -788,8 +873,14 @@ module ucu_tb;
         bus_data_op.core_state = core_state_now();
         bus_data_op.slice0_at_addr = count_vectors[0];
         if (bus_data_op.to_dut && access_kind(bus_data_op.addr, bus_data_op.write, bus_data_op.size) == ACCESS_CORE &&
-            !bus_data_op.write && bus_data_op.addr != ADDR_SATURATED)
-          bus_data_op.low = bench_counter(bus_data_op.addr);
+            !bus_data_op.write) begin
+          if (bus_data_op.addr != ADDR_SATURATED) begin
+            bus_data_op.low = bench_counter(bus_data_op.addr);
+          end else begin
+            bus_data_op.low = 32'(saturated_set);
+            bus_data_op.high = 32'(saturated_maybe);
+          end
+        end
         hwdata <= bus_data_op.write ? bus_data_op.wdata : noise.next();
         if (!bus_data_op.to_dut) begin
           other_next = 1'b1;
@@ -1709,8 +1800,7 @@ module ucu_tb;
     if (!clearing_seen)
       fail("STATUS never showed CLEARING after the core reset");
 
-    // SATURATED: its reset value and its clear. Reaching 2^31 - 1 in one entry needs about
-    // 134 million single-key vectors, far too long for a simulation run, so the set bit is unchecked.
+    // SATURATED after the reset, and its clear with no bit set
     ahb_read(ADDR_SATURATED, data, resp);
     ahb_write(ADDR_COMMAND, 32'h2, resp);
     if (resp !== 1'b0)
@@ -2198,6 +2288,146 @@ module ucu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // 13. Counts at 2^31 - 1
+
+  // Writes one valid entry straight into its bank, for the slice's next stream
+  task automatic preload_entry(int slice, logic [31:0] key, longint count);
+    int taken_before;
+    taken_before = preload_taken;
+    preload_slice = slice;
+    preload_bank = bank_of(key);
+    preload_index = index_of(key);
+    preload_word = {1'b1, 31'(count), key};
+    ->preload_request;
+    #(0.01);
+    if (preload_taken != taken_before + 1)
+      fail($sformatf("bench: %0d register files took the preload of slice %0d bank %0d index %0d, expected one",
+                     preload_taken - taken_before, slice, bank_of(key), index_of(key)));
+    else
+      preloads[slice].push_back(preload_word);
+  endtask
+
+  // One stream whose vectors carry the given numbers of copies of a hot key, the other
+  // lanes holding keys of the other banks. A rival key of the hot key's entry can take
+  // the last lane, so that it spills against the preloaded resident.
+  function automatic void queue_hot_stream(int slice, logic [31:0] hot, int copies [$], bit rival = 1'b0, int gap = 0);
+    foreach (copies[v]) begin
+      logic [31:0] keys [LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane < copies[v])
+          keys[lane] = hot;
+        else
+          keys[lane] = key_at((bank_of(hot) + 1 + lane - copies[v]) % BANKS, traffic.below(ENTRIES), 16'h0);
+      end
+      if (rival && copies[v] < LANES)
+        keys[LANES - 1] = key_with_fold(fold(hot), hot[31:16] ^ 16'h0100);
+      source[slice].push_back(traffic.make_vector(keys, 8'hff, v == copies.size() - 1, v == 0 ? 0 : gap));
+    end
+  endfunction
+
+  task automatic expect_saturated(logic [31:0] want, string when);
+    logic [31:0] data;
+    logic resp;
+    ahb_read(ADDR_SATURATED, data, resp);
+    if (resp !== 1'b0 || data !== want)
+      fail($sformatf("%s: SATURATED reads %08h (resp %b), expected %08h", when, data, resp, want));
+  endtask
+
+  typedef int copies_t [$];
+
+  // Copies of the hot key in each vector of a stream. Exact forms add up to the distance
+  // below 2^31 - 1, and passing forms go past it, some in their last update only.
+  function automatic copies_t hot_copies(int form, bit passes);
+    if (!passes) begin
+      case (form)
+        0: return '{8, 8, 4};
+        1: return '{1};
+        2: return '{8, 8};
+        3: return '{4, 5};
+        4: return '{5};
+        5: return '{8, 3, 1};
+        6: return '{1, 1};
+        default: return '{8};
+      endcase
+    end
+    case (form)
+      0: return '{8, 3, 8, 1};
+      1: return '{1};
+      2: return '{2, 2};
+      3: return '{8};
+      4: return '{5};
+      5: return '{1, 1};
+      6: return '{8, 8};
+      default: return '{8};
+    endcase
+  endfunction
+
+  function automatic longint hot_below(int form, bit passes);
+    copies_t copies;
+    longint total;
+    int beyond [8] = '{8, 1, 1, 1, 1, 1, 6, 8};
+    copies = hot_copies(form, passes);
+    total = 0;
+    foreach (copies[v])
+      total += copies[v];
+    return passes ? total - beyond[form] : total;
+  endfunction
+
+  // Every slice preloads one entry of a bank and sends its hot key, which passes 2^31 - 1
+  // where the mask has the slice's bit and reaches it exactly elsewhere
+  task automatic saturation_phase(int round, logic [3:0] passing, string when);
+    for (int s = 0; s < SLICES; s++) begin
+      int form;
+      logic [31:0] hot;
+      form = (round + s) % 8;
+      hot = key_at((round + 3 * s) % BANKS, (17 * round + 29 * s + 40 * passing[s]) % ENTRIES,
+                   16'h5a00 + 16'(16 * round + 4 * s + passing[s]));
+      preload_entry(s, hot, COUNT_MAX - hot_below(form, passing[s]));
+      queue_hot_stream(s, hot, hot_copies(form, passing[s]), round % 2 == 1, round % 3);
+    end
+    wait_idle(5000, when);
+    expect_saturated(32'(passing), when);
+  endtask
+
+  task automatic test_saturation();
+    logic resp;
+    sinks_ready();
+
+    // Each round takes every slice through every bank in turn: first one slice passes
+    // 2^31 - 1 while the others reach it exactly, then all of them pass it
+    for (int round = 0; round < BANKS; round++) begin
+      saturation_phase(round, 4'(1 << (round % SLICES)), $sformatf("round %0d, slice %0d passing", round, round % SLICES));
+      if (round == 3) begin
+        // COMMAND bit 0 leaves SATURATED alone
+        ahb_write(ADDR_COMMAND, 32'h1, resp);
+        if (resp !== 1'b0)
+          fail("COMMAND clear of the counters got ERROR");
+        clear_bench_counters();
+        expect_saturated(32'(1 << (round % SLICES)), "after a COMMAND clear of the counters");
+        check_counters("after a COMMAND clear of the counters");
+      end
+      ahb_write(ADDR_COMMAND, 32'h2, resp);
+      if (resp !== 1'b0)
+        fail("COMMAND clear of SATURATED got ERROR");
+      expect_saturated(32'h0, $sformatf("round %0d, after a COMMAND clear of SATURATED", round));
+      clk_cycles(20);
+
+      saturation_phase(round, 4'hf, $sformatf("round %0d, all slices passing", round));
+      check_counters($sformatf("after saturation round %0d", round));
+
+      // Bit 1 leaves the counters alone, and bits 0 and 1 together clear both
+      ahb_write(ADDR_COMMAND, round % 2 == 0 ? 32'h2 : 32'h3, resp);
+      if (resp !== 1'b0)
+        fail("COMMAND clear got ERROR");
+      if (round % 2 == 1)
+        clear_bench_counters();
+      expect_saturated(32'h0, $sformatf("round %0d, after the last COMMAND clear", round));
+      check_counters($sformatf("after the clears of saturation round %0d", round));
+      clk_cycles(20);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
 
   function automatic int name_hash(string text);
@@ -2253,6 +2483,7 @@ module ucu_tb;
       "reset_both": test_reset_both();
       "random": test_random();
       "streams": test_streams();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(20000, "end of test");
