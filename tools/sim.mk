@@ -13,10 +13,10 @@ SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p
 SIM_BINARY := $(SIM_DIR)/obj/Vucu_tb
 
 SIM_RUNS := workload contention same_entry spill drain_backpressure masked ahb \
-            reset_core reset_fabric reset_both random streams
+            reset_core reset_fabric reset_both random streams saturation
 
 # Registers and memories start from random values, as they do in gate-level simulation
-SIM_BUILD_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module ucu_tb -Wno-fatal -Wno-lint -Wno-style \
+SIM_BUILD_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module ucu_tb -DTABLE_PRELOAD -Wno-fatal -Wno-lint -Wno-style \
                    --x-assign unique --x-initial unique
 SIM_RUN_FLAGS = +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS)
 
