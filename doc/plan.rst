@@ -205,3 +205,110 @@ The mesh follows from two parts of the drop.
 * Entry into each slice. The slice takes its current through its 17 M6 supply straps for each net. The analysis places each slice's current on one node of each strap, at the slice's centre, so about 6 mA enters each strap at one point. A V6 cut has 8.2 ohm and a V7 cut 8.2 ohm (V8 6.3 ohm), so the array at a single M6 to M7 crossing costs a few ohms, and 6 mA through it is over 10 mV. With M7 straps at 10.8 um only one or two crossings lie near each node. Over the slices, M7 carries almost no top signal, so there it is a dense supply layer: 0.544 um straps at a pitch of 2.16 um for each net, with a V6 array at every crossing of a slice's M6 straps. The current then enters each M6 strap through several crossings within a few um of the node.
 
 The attempts, each measured by the sign-off command's own drop with the slices at the power of their own runs, are in run r06: the first mesh 11.0% on VDD; M8 and M9 widened to 2.0 um at 6.25 um, 4.4%, with every node beyond 0.8% lying at a slice's feed nodes; with the dense M7 over the slices added, 2.0% on VDD and 2.1% on VSS, which is kept. A still denser M7 (1.44 um) is also recorded there. Those runs fed each pad through the one strap under its centre. Revision B's top then dropped 2.53% on VSS, so the feed was modelled as the pad lies, over its three straps (run r08): the final layouts drop 1.47% and 1.59% in A and 1.72% and 1.92% in B on VDD and VSS, in drop-only runs.
+
+Placed cells
+------------
+
+The specification estimates the unit at about 113,000 placed cells, about 25,000 for each slice and 13,000 for the top. The final layouts place 150,741 cells in revision A and 153,310 in B, and the plan below takes their figures in place of the estimate. A placed cell here is a standard cell of a final layout other than fill. The slice's banks, the spill SRAMs and the slices themselves at the top are blocks and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Specification's estimate
+     - Synthesis
+     - Plan, revision A
+     - Plan, revision B
+   * - ``ucu_slice`` (each)
+     - 25,000
+     - 21,858
+     - 27,891
+     - 27,942
+   * - ``ucu``
+     - 13,000
+     - 15,965
+     - 39,177
+     - 41,542
+   * - Unit (4 slices and the top)
+     - 113,000
+     - 103,397
+     - 150,741
+     - 153,310
+
+The synthesis figures are the standard cells of each level's synthesis report, as the sign-off runs of the final layouts record them (the run record of the final layouts, Sign-off of the final layouts). Both revisions lay out this one netlist. The slice's netlist has the size of the trial synthesis, 21,866 cells with its eight banks and 6,672 registers (the trial synthesis record). The top's trial synthesis counted 17,792 cells and 5,556 registers, and its synthesis report now gives 15,973 cells, the four slices and four SRAMs included, and 5,372 registers. The layout figures are those of the placed-cell report (``make report-cells``, and ``REV=b`` for revision B) on the final layouts. The run record of the final layouts gives them in its section Placed cells, and the run record of revision B's closure gives B's top after the scan-port ECO (Scan-port paths).
+
+Cells by class
+~~~~~~~~~~~~~~
+
+The report sorts the cells of each level by instance name and master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``ucu_slice``, A
+     - ``ucu_slice``, B
+     - ``ucu``, A
+     - ``ucu``, B
+   * - Synthesized logic
+     - 15,156
+     - 15,156
+     - 10,562
+     - 10,575
+   * - Scan flops
+     - 6,672
+     - 6,672
+     - 5,368
+     - 5,368
+   * - Clock tree
+     - 396
+     - 426
+     - 303
+     - 349
+   * - Timing repair
+     - 1,258
+     - 1,649
+     - 8,809
+     - 10,740
+   * - Port buffers
+     - 444
+     - 444
+     - 1,331
+     - 1,324
+   * - Hold repair
+     - 1,511
+     - 1,303
+     - 6,435
+     - 7,177
+   * - Taps and ties
+     - 2,454
+     - 2,292
+     - 6,369
+     - 6,009
+   * - Total
+     - 27,891
+     - 27,942
+     - 39,177
+     - 41,542
+
+Synthesized logic and scan flops are the synthesized netlist as it is laid out. All of the slice's registers and 5,368 of the top's 5,372 become scan flops, and the other four are the asynchronous stages of the two reset synchronizers. The netlist's tie cells are counted with the taps. Clock tree covers the tree's buffers, including those that drive the SRAMs' clock pins at the top. Timing repair covers the buffers that repair adds for slew, load and setup, and in B the buffers of the scan-port ECO. Port buffers are the buffers between the switching ports and their logic. At the top, 1,064 of them are the kit's delay cell that the top's layout settings ask for on the key inputs, one for each input bit (256 data bits, 8 mask bits, valid and last for each slice). Hold repair covers the delay cells and buffers of hold repair, and taps and ties the well taps and tie cells.
+
+The report tells repair cells by their instance names, and the repair buffers inside the two reset synchronizers' wrappers carry the wrapper's name in front, so they are counted as synthesized logic. That is why B's top shows 13 more synthesized cells than A's from the same netlist. The run table counts cells without the tap cells, so it gives 25,976 for A's slice and 32,917 for A's top, against the report's 27,891 and 39,177.
+
+The slice's synthesized netlist stays below the 25,000 of its estimate. Layout adds 6,063 cells to it in A, 2,454 of them taps and ties and 2,769 repair, so the slice ends 2,891 cells over the estimate. At the top, synthesized logic and scan flops alone come to 15,930 cells in A, more than the 13,000 estimated for the whole top. Layout adds 23,247 cells to them, most of them timing repair, hold repair, and taps and ties. The unit is therefore 33% over the estimate in A and 36% in B.
+
+Timing repair at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair runs after the clock tree and again on the global routes, with a setup margin of 20 ps (the top's layout settings). At the top most of it is buffering on the long wires of the 568 um strip, between the staging buffers, the drain chain and the spill buffer (the run record of revision A's closure, Placed cells). The drain chain hands each beat from the stage above one slice to the next stage west, one slice pitch (142.13 um) away, and the last stage drives the result bus on the west edge. Each spill queue sends its words from above its slice to the read arbiter at the centre. Each staging buffer feeds its slice's north pins.
+
+The scan ports and the AHB pins of the register port are on the east edge (the top's layout settings). The slices' scan chains cross the strip to them unregistered, and the chains of slice 0 begin and end 435 to 457 um to the west. In A, repair left eight evenly spaced buffers, 55 um apart, on each of these four paths (the run record of revision B's closure, Scan-port paths). The top's layout settings raise the repair effort for the whole top, because at the default effort these paths were left 90 ps short at routing. ``scan_en`` also enters at the east edge and reaches registers and clock gates along the whole strip. The layout flow leaves it free (Scan), so its paths are repaired as well.
+
+Revision B's top takes 1,931 more timing repair cells than A's. In B, repair at global route inserted 6,844 buffers over the whole top, and the pass that rebuffers long paths was taken back as a whole because it left the design worse. The scan-port ECO then replaced the 83 buffers of the four scan-port paths by 30 (the run record of revision B's closure, Scan-port paths).
+
+Hold repair at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the top's hold cells lie on paths into the 2,132 staging registers. Of these, 2,120 hold the two entries of 265 bits (256 key bits, 8 mask bits and the last flag) for each slice, and the other 12 are valid and ready flags. The flat unit counts the key inputs' budgets from its reference register, the register nearest the mean over all the unit's registers. At FF that register is clocked 20 ps earlier than the reference register of the top alone (225.4 against 245.1 ps), because the top's trunk is wire-bound and scales less between corners than the slices' trees. With the constraints' 8 ps of hold uncertainty and a repair margin of 18 ps on all paths, the flat unit missed input hold at FF by 5.3 ps. The top's layout settings therefore give the staging registers a hold uncertainty of 28 ps in the flow, which is the constraints' 8 ps and 20 ps more. The hold margin is 10 ps, and hold repair may use the kit's delay cells. The uncertainty applies to all paths that end at a staging register, from the key inputs and from the skid buffers' registers alike. On the development layout this setting gave 6,062 hold cells, 3,037 more than a margin of 18 ps everywhere, and a flat hold of +3.7 ps at FF (the run record of revision A's closure, Hold padding at the key inputs).
+
+The final layouts have 6,435 hold cells at the top in A and 7,177 in B, and the flat unit meets hold at FF by +7.4 ps in A and +9.0 ps in B (the run record of revision B's closure, Own checks of both revisions).
