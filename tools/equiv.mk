@@ -17,9 +17,11 @@ equiv_reference_run = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIBS_SLOW) $(
   $(foreach port,$(3),--remove-port $(port)) --findings $(4).findings --threads $(EQUIV_THREADS) \
   -o $(4) $(2) > $(5) 2>&1 || { tail -30 $(5); false; }
 
-# equiv_job TOP,CLOCKS,HELD,JOB
+# equiv_job TOP,CLOCKS,HELD,JOB[,LINES]
 # The reference and the netlist share the reference's list of boxes. The
 # scan enable is held, so the scan flops are compared in functional mode.
+# LINES are further settings, such as control_rule: off for a design of
+# several clocks.
 equiv_libs = $(subst $(space),$(comma)$(space),$(foreach lib,$(realpath $(LIBS_SLOW) $(MACRO_LIBS)),'$(lib)'))
 equiv_job = { \
   echo "input_paths:"; \
@@ -37,6 +39,7 @@ equiv_job = { \
   echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
   echo "report_json: report.json"; \
   echo "log_file: eqcheck.log"; \
+  $(foreach line,$(5),echo "$(subst :,: ,$(line))";) \
   } > $(4)
 
 # equiv_run FOLDER,LOG
