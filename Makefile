@@ -74,7 +74,7 @@ sdc_for = constraints/$(call base_level,$(1)).sdc
 
 # Outline revision B: the levels of A with a _b suffix, the same netlists,
 # and A's final layouts as references for pins and scan chains
-base_level = $(patsubst %_b,%,$(1))
+base_level = $(patsubst %_b,%,$(patsubst %_eco1,%,$(1)))
 A_LEVELS := ucu_slice ucu
 B_LEVELS := ucu_slice_b ucu_b
 LEVELS := $(A_LEVELS) $(B_LEVELS)
@@ -130,7 +130,7 @@ $(BUILD)/$(1)/1_synth.stamp: $(RTL_$(1)) $(synth_inputs_$(1)) $(SYNTH_SCRIPT) $(
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
-	SYNTH_TOP=$(1) SYNTH_RTL="$(RTL_$(1)) $(synth_inputs_$(1):%.lib=)" \
+	SYNTH_TOP=$(call base_level,$(1)) SYNTH_RTL="$(RTL_$(1)) $(synth_inputs_$(1):%.lib=)" \
 	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(synth_libs_$(1))" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_SDC=$(call sdc_for,$(1)) \
 	SYNTH_BLACKBOXES="$(synth_boxes_$(1))" SYNTH_KEPT_MODULES="$(synth_kept_$(1))" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
@@ -207,6 +207,9 @@ $(BUILD)/$(1)/images/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture,$(level))))
+
+# Release 1.1, an ECO on the routed tops
+include eco/eco1.mk
 
 # Views of the placed slice for the top: an abstract, and a timing model
 # per corner, each written in a session of its own from constraints
@@ -322,16 +325,18 @@ ci:
 	@MAKE="$(MAKE)" bash checks/ci_summary.sh $(CI_LANES)
 
 # The project's own checks, on the final outputs of one revision as they
-# stand (REV=a or REV=b), each into its own folder. They rebuild none of
-# them, since a layout run may be writing there. `make checks` runs them on
-# both revisions, and the pin comparison of B against A.
+# stand (REV=a or REV=b, and a_eco1 or b_eco1 for release 1.1's tops), each
+# into its own folder. They rebuild none of them, since a layout run may be
+# writing there. `make checks` runs them on every revision, and the pin
+# comparison of B against A.
 REV ?= a
-rev_suffix = $(if $(filter b,$(REV)),_b,$(if $(filter a,$(REV)),,$(error REV must be a or b)))
-SLICE_LEVEL = ucu_slice$(rev_suffix)
-TOP_LEVEL = ucu$(rev_suffix)
+REVISIONS := a b a_eco1 b_eco1
+rev_check = $(if $(filter $(REV),$(REVISIONS)),,$(error REV must be one of $(REVISIONS)))
+slice_suffix = $(rev_check)$(if $(filter b%,$(REV)),_b)
+SLICE_LEVEL = ucu_slice$(slice_suffix)
+TOP_LEVEL = ucu$(slice_suffix)$(if $(filter %_eco1,$(REV)),_eco1)
 CHECK_DIR = build/checks/$(REV)
 CHECKS := check-floorplan check-vt check-flat check-scan check-xcheck
-REVISIONS := a b
 .PHONY: checks signoff report-cells $(CHECKS) check-cell-models
 
 # check_inputs FILES: every file there and not empty
@@ -435,21 +440,35 @@ check-xcheck: check-cell-models
 # and the run fails unless each level says SIGNOFF PASS and the checks pass.
 # The verdicts are read in a line of their own, so that make -n runs no
 # sign-off. SIGNOFF_FLAGS passes options to each run, such as --record.
-SIGNOFF_LEVELS := ucu_slice ucu ucu_slice_b ucu_b
+SIGNOFF_LEVELS := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1
 SIGNOFF_FLAGS ?=
 
-signoff: slice-final slice-views top-final slice-b-final slice-b-views top-b-final
+# Release 1.1 on B is also held to release 1.1 on A by a second
+# configuration, whose frozen check alone runs
+SIGNOFF_PARTS := ucu_b_eco1_logic
+
+signoff: slice-final slice-views top-final slice-b-final slice-b-views top-b-final eco1
 	@mkdir -p build/signoff
 	@for level in $(SIGNOFF_LEVELS); do \
 	  rm -f build/signoff/$$level.log; \
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level 2>&1 \
 	    | tee build/signoff/$$level.log || true; \
 	done
+	@for part in $(SIGNOFF_PARTS); do \
+	  rm -f build/signoff/$$part.log; \
+	  signoff run signoff/$$part.toml --only frozen -j $(THREADS) --out build/signoff/$$part 2>&1 \
+	    | tee build/signoff/$$part.log || true; \
+	done
 	@status=0; summary=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -1 build/signoff/$$level.log 2>/dev/null || true); \
 	  summary="$$summary $$level $${verdict:-no verdict},"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
+	done; \
+	for part in $(SIGNOFF_PARTS); do \
+	  verdict=$$(tail -1 build/signoff/$$part.log 2>/dev/null || true); \
+	  summary="$$summary $$part $${verdict:-no verdict},"; \
+	  case "$$verdict" in "SIGNOFF PARTIAL"*) ;; *) status=1 ;; esac; \
 	done; \
 	if $(MAKE) --no-print-directory checks; then summary="$$summary checks PASS"; \
 	else summary="$$summary checks FAIL"; status=1; fi; \
