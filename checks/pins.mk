@@ -2,7 +2,8 @@
 
 PINS_FLOW_DIR ?= build/flow
 PINS_CHECK_DIR ?= build/checks
-PINS_LEVELS := ucu_slice ucu
+# Pairs of A's level and B's, release 1.1's top too
+PINS_PAIRS := ucu_slice:ucu_slice_b ucu:ucu_b ucu_eco1:ucu_b_eco1
 PIN_COMPARE ?= python3 checks/pin_compare.py
 
 .PHONY: check-pins check-pins-selftest
@@ -10,8 +11,8 @@ PIN_COMPARE ?= python3 checks/pin_compare.py
 check-pins:
 	@mkdir -p $(PINS_CHECK_DIR)
 	@status=0; \
-	for level in $(PINS_LEVELS); do \
-	  a=$(PINS_FLOW_DIR)/$$level/6_final.def; b=$(PINS_FLOW_DIR)/$${level}_b/6_final.def; \
+	for pair in $(PINS_PAIRS); do \
+	  level=$${pair%%:*}; a=$(PINS_FLOW_DIR)/$$level/6_final.def; b=$(PINS_FLOW_DIR)/$${pair##*:}/6_final.def; \
 	  report=$(PINS_CHECK_DIR)/pins_$$level.txt; rm -f $$report; \
 	  if ! test -s $$a || ! test -s $$b; then \
 	    for file in $$a $$b; do test -s $$file || echo "missing input: $$file"; done; \

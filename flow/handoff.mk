@@ -9,12 +9,19 @@ HANDOFF_LEVELS := ucu_slice ucu
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# Layout folders of each revision
+# Layout folders of each revision, and of release 1.1, whose tops come
+# from the ECO levels and whose slices are release 1.0's
 handoff_name_a := A
 handoff_name_b := B
+handoff_name_a_eco1 := A, release 1.1
+handoff_name_b_eco1 := B, release 1.1
 handoff_suffix_a :=
 handoff_suffix_b := _b
-handoff_flow = $(BUILD)/$(2)$(handoff_suffix_$(1))
+handoff_suffix_a_eco1 :=
+handoff_suffix_b_eco1 := _b
+handoff_level_a_eco1_ucu := ucu_eco1
+handoff_level_b_eco1_ucu := ucu_b_eco1
+handoff_flow = $(BUILD)/$(or $(handoff_level_$(1)_$(2)),$(2)$(handoff_suffix_$(1)))
 
 # Clocks whose insertion each level's timing views must carry
 handoff_clocks_ucu_slice := clk
@@ -149,7 +156,8 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call hando
 	@cat $$@
 endef
 
-$(foreach revision,a b,$(eval $(call handoff_revision,$(revision))))
+HANDOFF_REVISIONS := a b a_eco1 b_eco1
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 .PHONY: handoff
-handoff: handoff-a handoff-b
+handoff: $(HANDOFF_REVISIONS:%=handoff-%)
