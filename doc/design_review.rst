@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. The rows marked L1 to L6 are faults that the layout runs found. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
+The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. The rows marked L1 to L6 are faults that the layout runs found. The rows marked E1 to E4 are the review of release 1.1, which adds the spill word count to the end marker as an ECO on the routed tops. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -157,4 +157,24 @@ The plan was reviewed against the requirements before any RTL was written, and a
      - minor
      - Each is listed with its reason in the run record; none is put under the keep list, which would take whole modules out of the draw.
      - Sign-off ``mutants`` at both levels (r06)
+   * - E1
+     - The arbiter's clock leaf already drives its cluster of 30 sinks. Its 64 new counter flops, about 29 fF more, would delay every sink on that leaf by 10 to 46 ps at SS, enough to take the unit's skew past 100 ps in either revision.
+     - serious
+     - The new flops get three new leaf buffers of the leaf's own cell (BUFx8), 22, 22 and 20 sinks, on the parent net of the arbiter's leaf. The buffers stand beside the parent's driver: placed at their clusters' middles, up to 39 um away, their wire slowed the parent and its sibling leaves by 9 ps each at FF and took the arbiter's scan hold from 15 to 0.2 ps in the flow.
+     - ``make checks`` flat timing, insertion and skew on both ECO layouts (r09)
+   * - E2
+     - Nothing would hold B's netlist to A's after the ECO. New flops legalized to other sites could be stitched in another order, which ``equiv`` (scan off) and ``[frozen]`` against B's own release 1.0 database both pass.
+     - serious
+     - The ECO stitches the new flops in one fixed order of their names after ``u_spill_arbiter.last_grant[0]`` in chain 8, the same in both revisions, and copies the same cones.
+     - Sign-off ``frozen`` of ``ucu_b_eco1`` against ``ucu_eco1``'s final layout (logic, ports, pin order, pins), a second configuration run with ``--only frozen`` (r09)
+   * - E3
+     - The scan flush would read release 1.0's chain lengths and fail on the lengthened chain 8.
+     - minor
+     - The ECO stage writes its own chain report and scan order (chain 8: 5,375 flops), which the checks and hand-off of the ECO levels read.
+     - ``make checks`` scan flush on both ECO layouts (r09)
+   * - E4
+     - The released rows are full of fill, so new cells have no free site, and the sign-off's frozen placement may count removed fill as removed start cells.
+     - minor
+     - Fill comes out only in one square above the centre channel that frees four times the new cells' area, and goes back after routing. Sign-off's frozen placement compares logic cells only, so its exceptions list the swept gates and no fill.
+     - Sign-off ``frozen`` and ``placement`` of both ECO levels (r09)
 

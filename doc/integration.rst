@@ -6,7 +6,7 @@ Pointer-UCU is delivered as one hard macro in each of two outline revisions, A a
 Views
 -----
 
-``make handoff`` builds the views of both levels of both revisions from the final layouts, one folder a revision (``build/handoff/a`` and ``build/handoff/b``), each with a ``MANIFEST.txt`` of files, sizes and checksums. ``make handoff-a`` or ``make handoff-b`` builds one. The targets read the final layouts and never rebuild them, so the layouts come first (``make signoff`` builds every level).
+``make handoff`` builds the views of both levels of both revisions from the final layouts, one folder a revision and release: ``build/handoff/a`` and ``build/handoff/b`` for release 1.0, and ``build/handoff/a_eco1`` and ``build/handoff/b_eco1`` for release 1.1 (see Release 1.1 below). Each folder has a ``MANIFEST.txt`` of files, sizes and checksums. ``make handoff-a``, ``make handoff-b``, ``make handoff-a_eco1`` or ``make handoff-b_eco1`` builds one. The targets read the final layouts and never rebuild them, so the layouts come first (``make signoff`` builds every level). Release 1.1 changes only the top, so its slice views are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -97,4 +97,33 @@ Revision B outline
 ------------------
 
 Revision B is revision A's netlist on a die whose south edge lies 9.72 um further north (568.51 x 126.00 um against 568.51 x 135.72 um), for the memory slice south of the unit that grows in the next stepping. Both are given in A's coordinate frame, B's die running from y = 9.72 um to 135.72 um. The north, east and west edges are kept: every pin there has the same position, layer and size in both revisions, and the spill-out port's pins on the south edge keep their order and spacing and move north with the edge. ``make check-pins`` compares the final layouts and fails on any other change.
+
+Release 1.1
+-----------
+
+Release 1.1 puts each slice's spill word count into its end marker: on a beat with ``spill_last`` = 1, ``spill_data[15:0]`` holds the number of that slice's spill words that left the port since its previous marker or the core reset, modulo 65,536 (Pointer-UCU interface, Streams and the drain). A consumer that ignores the field sees no change, since release 1.0 sent 0 there and no other beat, register or timing changes. The change is an ECO on each revision's routed top, so the slices and every pin of release 1.0 stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - End marker's ``spill_data``
+     - 0
+     - bits 15 to 0 the word count, bits 63 to 16 0
+   * - Pins, outline, port budgets
+     - as above
+     - unchanged, in both revisions (``make check-pins``, sign-off ``frozen``)
+   * - Scan chain 8
+     - 5,311 flops, inverting
+     - 5,375 flops, inverting (64 counter flops after ``u_spill_arbiter.last_grant[0]``)
+   * - ``clk`` insertion at SS, A
+     - 326.2 to 446.2 ps
+     - 326.4 to 452.4 ps
+   * - ``clk`` insertion at SS, B
+     - 355.8 to 482.6 ps
+     - 356.3 to 487.5 ps
+
+The insertion at TT and FF of release 1.1 is 237.3 to 335.4 ps and 185.3 to 269.9 ps in A, and 257.8 to 366.1 ps and 199.8 to 298.9 ps in B. ``hclk`` is unchanged. The latest sinks of release 1.1 are the new counter flops (run r09). The chip's tree and the integration of the views otherwise follow the sections above.
 
