@@ -5,7 +5,7 @@ import re
 import sys
 
 CLASSES = [
-    ("clock tree", re.compile(r"^(clkbuf|clkload|clkmacro|cts)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|clkmacro|cts|eco1_clock_leaf)")),
     ("hold repair", re.compile(r"^hold\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("timing repair", re.compile(r"^(load_slew|rebuffer|remap|max_length|max_cap|wire|split|gate_clone|eco_\w+?)\d")),
@@ -17,8 +17,10 @@ def classify(name, master):
         return None
     if master.startswith(("TAPCELL", "TIE")) or name.startswith(("PHY_", "TAP_")):
         return "taps and ties"
+    # Repair names its cells inside a kept module after the module's path
+    leaf = name.rsplit("/", 1)[-1]
     for label, pattern in CLASSES:
-        if pattern.match(name):
+        if pattern.match(leaf):
             return label
     if master.startswith("SDFH"):
         return "scan flops"

@@ -253,8 +253,8 @@ The report sorts the cells of each level by instance name and master.
    * - Synthesized logic
      - 15,156
      - 15,156
-     - 10,562
-     - 10,575
+     - 10,502
+     - 10,502
    * - Scan flops
      - 6,672
      - 6,672
@@ -268,8 +268,8 @@ The report sorts the cells of each level by instance name and master.
    * - Timing repair
      - 1,258
      - 1,649
-     - 8,809
-     - 10,740
+     - 8,869
+     - 10,812
    * - Port buffers
      - 444
      - 444
@@ -279,7 +279,7 @@ The report sorts the cells of each level by instance name and master.
      - 1,511
      - 1,303
      - 6,435
-     - 7,177
+     - 7,178
    * - Taps and ties
      - 2,454
      - 2,292
@@ -293,9 +293,9 @@ The report sorts the cells of each level by instance name and master.
 
 Synthesized logic and scan flops are the synthesized netlist as it is laid out. All of the slice's registers and 5,368 of the top's 5,372 become scan flops, and the other four are the asynchronous stages of the two reset synchronizers. The netlist's tie cells are counted with the taps. Clock tree covers the tree's buffers, including those that drive the SRAMs' clock pins at the top. Timing repair covers the buffers that repair adds for slew, load and setup, and in B the buffers of the scan-port ECO. Port buffers are the buffers between the switching ports and their logic. At the top, 1,064 of them are the kit's delay cell that the top's layout settings ask for on the key inputs, one for each input bit (256 data bits, 8 mask bits, valid and last for each slice). Hold repair covers the delay cells and buffers of hold repair, and taps and ties the well taps and tie cells.
 
-The report tells repair cells by their instance names, and the repair buffers inside the two reset synchronizers' wrappers carry the wrapper's name in front, so they are counted as synthesized logic. That is why B's top shows 13 more synthesized cells than A's from the same netlist. The run table counts cells without the tap cells, so it gives 25,976 for A's slice and 32,917 for A's top, against the report's 27,891 and 39,177.
+The report tells repair cells by their instance names. The repair buffers inside the two reset synchronizers' wrappers carry the wrapper's path in front of that name, and the report reads the name after the path, so they count as repair (60 in A, 73 in B). The run table counts cells without the tap cells, so it gives 25,976 for A's slice and 32,917 for A's top, against the report's 27,891 and 39,177.
 
-The slice's synthesized netlist stays below the 25,000 of its estimate. Layout adds 6,063 cells to it in A, 2,454 of them taps and ties and 2,769 repair, so the slice ends 2,891 cells over the estimate. At the top, synthesized logic and scan flops alone come to 15,930 cells in A, more than the 13,000 estimated for the whole top. Layout adds 23,247 cells to them, most of them timing repair, hold repair, and taps and ties. The unit is therefore 33% over the estimate in A and 36% in B.
+The slice's synthesized netlist stays below the 25,000 of its estimate. Layout adds 6,063 cells to it in A, 2,454 of them taps and ties and 2,769 repair, so the slice ends 2,891 cells over the estimate. At the top, synthesized logic and scan flops alone come to 15,870 cells in A, more than the 13,000 estimated for the whole top. Layout adds 23,307 cells to them, most of them timing repair, hold repair, and taps and ties. The unit is therefore 33% over the estimate in A and 36% in B.
 
 Timing repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,11 +304,11 @@ Repair runs after the clock tree and again on the global routes, with a setup ma
 
 The scan ports and the AHB pins of the register port are on the east edge (the top's layout settings). The slices' scan chains cross the strip to them unregistered, and the chains of slice 0 begin and end 435 to 457 um to the west. In A, repair left eight evenly spaced buffers, 55 um apart, on each of these four paths (the run record of revision B's closure, Scan-port paths). The top's layout settings raise the repair effort for the whole top, because at the default effort these paths were left 90 ps short at routing. ``scan_en`` also enters at the east edge and reaches registers and clock gates along the whole strip. The layout flow leaves it free (Scan), so its paths are repaired as well.
 
-Revision B's top takes 1,931 more timing repair cells than A's. In B, repair at global route inserted 6,844 buffers over the whole top, and the pass that rebuffers long paths was taken back as a whole because it left the design worse. The scan-port ECO then replaced the 83 buffers of the four scan-port paths by 30 (the run record of revision B's closure, Scan-port paths).
+Revision B's top takes 1,943 more timing repair cells than A's. In B, repair at global route inserted 6,844 buffers over the whole top, and the pass that rebuffers long paths was taken back as a whole because it left the design worse. The scan-port ECO then replaced the 83 buffers of the four scan-port paths by 30 (the run record of revision B's closure, Scan-port paths).
 
 Hold repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Most of the top's hold cells lie on paths into the 2,132 staging registers. Of these, 2,120 hold the two entries of 265 bits (256 key bits, 8 mask bits and the last flag) for each slice, and the other 12 are valid and ready flags. The flat unit counts the key inputs' budgets from its reference register, the register nearest the mean over all the unit's registers. At FF that register is clocked 20 ps earlier than the reference register of the top alone (225.4 against 245.1 ps), because the top's trunk is wire-bound and scales less between corners than the slices' trees. With the constraints' 8 ps of hold uncertainty and a repair margin of 18 ps on all paths, the flat unit missed input hold at FF by 5.3 ps. The top's layout settings therefore give the staging registers a hold uncertainty of 28 ps in the flow, which is the constraints' 8 ps and 20 ps more. The hold margin is 10 ps, and hold repair may use the kit's delay cells. The uncertainty applies to all paths that end at a staging register, from the key inputs and from the skid buffers' registers alike. On the development layout this setting gave 6,062 hold cells, 3,037 more than a margin of 18 ps everywhere, and a flat hold of +3.7 ps at FF (the run record of revision A's closure, Hold padding at the key inputs).
 
-The final layouts have 6,435 hold cells at the top in A and 7,177 in B, and the flat unit meets hold at FF by +7.4 ps in A and +9.0 ps in B (the run record of revision B's closure, Own checks of both revisions).
+The final layouts have 6,435 hold cells at the top in A and 7,178 in B, and the flat unit meets hold at FF by +7.4 ps in A and +9.0 ps in B (the run record of revision B's closure, Own checks of both revisions).
