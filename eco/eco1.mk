@@ -121,3 +121,9 @@ $(1)-equiv:
 	$$(call equiv_run,$(ECO1_EQUIV_DIR)/$(1),equiv.log)
 endef
 $(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_equiv,$(level))))
+
+# Details of the area that the ECO changed, above the centre channel (um)
+ECO1_DETAIL_AREA := 262 84 330 136
+$(foreach level,$(ECO1_LEVELS),$(eval runs/img/$(level)_detail.png: $(BUILD)/$(level)/7_3_route.def flow/picture.tcl ; \
+  DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_AREA="$(ECO1_DETAIL_AREA)" BLOCK_LEFS="$(block_lefs_$(level))" \
+  $$(call picture_run,flow/picture.tcl,$(BUILD)/$(level)/logs/picture_detail.log)))
