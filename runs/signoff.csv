@@ -27,6 +27,34 @@ ucu_b,setup_slack_ns,0.060843
 ucu_b,synth_cells,15965
 ucu_b,timed_endpoints,24611
 ucu_b,wire_length_um,309889
+ucu_b_eco1,bench_vectors_per_cycle,1
+ucu_b_eco1,cell_area_um2,4588.14
+ucu_b_eco1,core_area_um2,70646.7
+ucu_b_eco1,die_area_um2,71632.5
+ucu_b_eco1,excepted_endpoints,186
+ucu_b_eco1,exceptions,12
+ucu_b_eco1,hold_slack_ns,0.009973
+ucu_b_eco1,max_delays_ns,1.176
+ucu_b_eco1,period_ns,1.176
+ucu_b_eco1,power_mw,310.667
+ucu_b_eco1,setup_slack_ns,0.060843
+ucu_b_eco1,synth_cells,16288
+ucu_b_eco1,timed_endpoints,24867
+ucu_b_eco1,wire_length_um,322840
+ucu_eco1,bench_vectors_per_cycle,1
+ucu_eco1,cell_area_um2,4330.77
+ucu_eco1,core_area_um2,76151.7
+ucu_eco1,die_area_um2,77158.4
+ucu_eco1,excepted_endpoints,186
+ucu_eco1,exceptions,12
+ucu_eco1,hold_slack_ns,0.010058
+ucu_eco1,max_delays_ns,1.176
+ucu_eco1,period_ns,1.176
+ucu_eco1,power_mw,309.78
+ucu_eco1,setup_slack_ns,0.046705
+ucu_eco1,synth_cells,16288
+ucu_eco1,timed_endpoints,24867
+ucu_eco1,wire_length_um,294609
 ucu_slice,bench_vectors_per_cycle,1
 ucu_slice,cell_area_um2,4310.17
 ucu_slice,core_area_um2,11337.4
