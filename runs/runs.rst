@@ -186,5 +186,25 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - 0 judged
      - 35,642
      - 4,523
+   * - r09
+     - ``ucu_eco1``
+     - ECO, sign-off, PASS
+     - +46.7
+     - 0
+     - +10.1
+     - -
+     - 0 judged
+     - 33,425
+     - 4,331
+   * - r09
+     - ``ucu_b_eco1``
+     - ECO, sign-off, PASS
+     - +60.8
+     - 0
+     - +10.0
+     - -
+     - 0 judged
+     - 36,150
+     - 4,588
 
-Sign-off slack (r04 to r08) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.
+Sign-off slack (r04 to r09) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.

@@ -8,6 +8,19 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 
 **Release 1.0: both revisions are signed off at both levels.** Every level gives SIGNOFF PASS on its final layout with its figures recorded (runs r07 and r08), and the project's own checks pass on both revisions: flat timing in both modes, insertion and skew, Vt mix, floorplan, scan flush, four-state reset and the pin comparison of B against A. Revision B's top reached that after an ECO on its routed database that buffers the scan ports' paths to slice 0 again, and after the drop analysis was given each bump pad's three M9 straps (r08). From a clean checkout of commit `5587458`, `make signoff` with `--release` rebuilt all four levels byte for byte as the development build, gave SIGNOFF PASS on each (29, 30, 30 and 31 checks passed), matched every recorded figure and passed `make checks`, in 2 h 16 min (r08). The run's own summary step still exited with an error, because it compared each verdict line whole; that is fixed, and the whole run was not repeated (r08). The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
 
+**Release 1.1: both revisions' tops are signed off as an ECO.** Release 1.1 puts each slice's spill word count into bits 15 to 0 of its end marker (doc/interface.rst). The RTL and testbench changes are patches under `eco/`, and release 1.0 still builds as it was. A scripted ECO copies the changed cones of the patched RTL's synthesis (583 gates and 64 counter flops) into each revision's routed top, sweeps the 134 (A) or 142 (B) gates and buffers that they replace, and routes only the touched nets, with every release cell locked. `ucu_eco1` and `ucu_b_eco1` give SIGNOFF PASS with `--record` (30 checks each), equivalence with the patched RTL is proved, B's netlist is held to A's by sign-off's frozen check, and `make checks` passes on both ECO layouts (r09). The clean-checkout release run of all six levels was not run for release 1.1.
+
+| Target (release 1.1) | Limit | Revision A (`ucu_eco1`) | Revision B (`ucu_b_eco1`) | Run |
+|---|---|---|---|---|
+| Core clock at SS, setup and hold | met | top +46.7 / +10.1 ps (sign-off); flat +46.5 ps SS, +7.4 ps FF | top +60.8 / +10.0 ps (sign-off); flat +54.6 ps SS, +9.0 ps FF | r09 |
+| Insertion delay, clk | at most 600 ps | 467.9 ps (flat, SS) | 514.0 ps (flat, SS) | r09 |
+| Clock skew | at most 100 ps | 80.5 ps (flat, SS) | 79.9 ps (flat, SS) | r09 |
+| Static IR drop, top | 2.5% | 1.47% VDD / 1.59% VSS | 1.72% / 1.92% | r09 |
+| SLVT share of cells | at most 32% | 4.8% | 4.7% | r09 |
+| Size of the change | the goals in signoff/ | 642 cells added, 134 removed, 0 moved, 1,523 nets rerouted | 650, 142, 0, 1,450 | r09 |
+| Pins on the kept edges | unchanged in B | - | identical to A's 1.1 (`make check-pins`) | r09 |
+| Placed cells | - | 151,249 (4 x 27,891 + 39,685) | 153,818 (4 x 27,942 + 42,050) | r09 |
+
 Nothing is open in `signoff/pending`. What the checks leave out is listed under "What was and wasn't checked" below.
 
 | Target | Limit | Revision A | Revision B | Run |
@@ -30,10 +43,10 @@ Placed cells by class (`make report-cells`, revision A; B in r07 and r08):
 
 | Class | `ucu_slice` (each) | `ucu` |
 |---|---|---|
-| Synthesized logic | 15,156 | 10,562 |
+| Synthesized logic | 15,156 | 10,502 |
 | Scan flops | 6,672 | 5,368 |
 | Clock tree | 396 | 303 |
-| Timing repair | 1,258 | 8,809 |
+| Timing repair | 1,258 | 8,869 |
 | Port buffers | 444 | 1,331 |
 | Hold repair | 1,511 | 6,435 |
 | Taps and ties | 2,454 | 6,369 |
@@ -43,11 +56,13 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
-- Every sign-off check ran in full on all four levels, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08). The DRC deck judges about a fifth of a die's 10 um windows in one draw. Further draws (`make drc-seeds`, seeds named in r08) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together: 63 of 140 windows of `ucu_slice`, 228 of 798 of `ucu`, 53 of 126 of `ucu_slice_b` and 213 of 741 of `ucu_b` (r08). The rest of the windows were not checked.
+- Every sign-off check ran in full on all four levels of release 1.0, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08), and on both ECO levels of release 1.1 with `--record` (r09). Release 1.1 has not had a `--release` run from a clean checkout.
+- The DRC deck judges about a fifth of a die's 10 um windows in one draw, favouring those with more wires. Further draws (`make drc-seeds`) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together. Still unjudged: 67 of 140 windows of `ucu_slice` and 51 of 126 of `ucu_slice_b` (whole run and seeds 2 to 4, r09), 638 of 798 of `ucu_eco1` and 592 of 741 of `ucu_b_eco1` (whole run only, r09), and 570 of 798 of `ucu` and 528 of 741 of `ucu_b` (r08). A slice draw takes about 20 minutes and a top draw over half an hour, and each new seed adds fewer new windows, so these were not drawn.
+- Release 1.0's testbench reaches a count of 2^31 - 1 by preloading one table entry through the register file's model, in an extra bench (`[[extra_bench]]`), since the main bench has its twelve runs and may not reach into the design. The extra bench counts for coverage and mutants but not at a release; release 1.1's marker runs stand there too.
 - ASAP7 has no LVS deck here: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. The flow's `make lvs` fails as installed and is not used.
 - The SRAMs are the kit's fakeram and fakeregfile models: typical timing only (derated by sign-off), no layout and no power model, each counted at 3 mW. Their timing, the power and the drop are estimates.
 - The drop assumes the processor's bumps as `signoff/bumps_a.toml` and `signoff/bumps_b.toml` give them (doc/integration.rst, Power).
-- Mutants that no port can show are listed with their reason in r06 and r07 (the same four survive in r08); none is taken out of the draw.
+- Mutants that no port can show are listed with their reason in r06 and r07; with the saturation run, three survive (11, 19 and 92) in release 1.0 and 1.1 (r09). None is taken out of the draw.
 
 ## Using it
 
@@ -55,15 +70,16 @@ The required tools are the sign-off command `signoff`, which is the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, the slice's flow with its equivalence proof, early sign-off of every level, and the floorplan check |
-| `make signoff` | Rebuilds every level of both revisions to GDS, runs the sign-off command on each, then `make checks`; `SIGNOFF_FLAGS=--record` records the figures |
-| `make checks` | The project's own checks on the final layouts of both revisions (`REV=a` or `REV=b` for one): flat timing with insertion and skew, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparison of B against A |
+| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL, the slice's flow with its equivalence proof, early sign-off of every level, and the floorplan check |
+| `make signoff` | Rebuilds every level of both revisions to GDS, release 1.1's ECO levels included, runs the sign-off command on each and B's 1.1 frozen check against A's, then `make checks`; `SIGNOFF_FLAGS=--record` records the figures |
+| `make checks` | The project's own checks on the final layouts of both revisions and both releases (`REV=a`, `b`, `a_eco1` or `b_eco1` for one): flat timing with insertion and skew, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparison of B against A |
 | `make slice-final`, `make top-final`, `make slice-b-final`, `make top-b-final` | Synthesis and layout of one level to its final database and GDS |
-| `make handoff` | The hand-off views of both revisions (doc/integration.rst, Views) |
+| `make handoff` | The hand-off views of both revisions and both releases (doc/integration.rst, Views) |
+| `make eco1`, `make ucu_eco1-equiv`, `make ucu_b_eco1-equiv` | Release 1.1's ECO on both routed tops, and the proof of each against the patched RTL |
 | `make drc-seeds`, `make report-drc` | Further DRC draws on every final GDS, and the windows that all draws covered |
 | `make report-cells` | Placed cells of each level by class |
 | `make sim` | Every testbench run in the simulator |
-| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`) |
+| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`) |
 
 The tools behind each step, with their versions, are listed in `tools/README.rst`.
 
@@ -83,3 +99,4 @@ The tools behind each step, with their versions, are listed in `tools/README.rst
 | `tests/` | Benches of the own checks (scan shift, four-state reset) |
 | `doc/` | The plan, the interface specification, the review table and integration notes |
 | `runs/` | Run table, run records, sign-off excerpts and layout pictures |
+| `eco/` | Release 1.1's RTL and testbench patches and the make rules of its ECO |
