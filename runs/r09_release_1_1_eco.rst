@@ -220,6 +220,6 @@ The cell report counted the repair buffers inside the two reset synchronizer mod
 What was not run
 ----------------
 
-- The clean-checkout run of ``make signoff`` with ``--release`` on all six levels. It takes over three hours on this machine, which did not fit the session after the ECO levels' own runs.
-- DRC beyond each run's own draw. On this machine the draws that ran judged 73 of ``ucu_slice``'s 140 windows (the whole run and seeds 2 to 4), 75 of ``ucu_slice_b``'s 126 (the same seeds), 160 of ``ucu_eco1``'s 798 and 149 of ``ucu_b_eco1``'s 741 (the whole runs only), every draw with no violation (``make report-drc``). A slice draw took about 20 minutes beside the sign-off runs, and a top draw 33 to 35 minutes, so further seeds did not fit. The draw favours windows with more wires, so each new seed adds fewer windows (16, 11 and 10 for the slice). Release 1.0's tops were not drawn again on this machine; their earlier coverage (228 of 798 and 213 of 741) is in run r08.
+- The clean-checkout run of ``make signoff`` with ``--release`` on all six levels. It takes over three hours on this machine, which did not fit the session after the ECO levels' own runs. In the development tree at commit ``c17a62c``, ``signoff run signoff/ucu_eco1.toml --release`` gave SIGNOFF PASS (31 passed, the record compared); ``ucu_b_eco1`` was not run with ``--release``.
+- DRC beyond each run's own draw. On this machine the draws that ran judged 80 of ``ucu_slice``'s 140 windows (the whole run and seeds 2 to 5), 82 of ``ucu_slice_b``'s 126 (the same seeds), 160 of ``ucu_eco1``'s 798 and 149 of ``ucu_b_eco1``'s 741 (the whole runs only), every draw with no violation (``make report-drc``). A slice draw took about 20 minutes beside the sign-off runs, and a top draw 33 to 35 minutes, so further seeds did not fit. The draw favours windows with more wires, so each new seed adds fewer windows (16, 11, 10 and 7 for the slice). Release 1.0's tops were not drawn again on this machine; their earlier coverage (228 of 798 and 213 of 741) is in run r08.
 - A probe of finding E2: B stitched in another order and held to A by ``ucu_b_eco1_logic``. The order is fixed by name in the script, and the check ran on the layouts as built.
