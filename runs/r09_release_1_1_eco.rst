@@ -1,7 +1,7 @@
 Release 1.1: the end marker's word count as an ECO on both routed tops
 ======================================================================
 
-Release 1.1 puts each slice's spill word count, modulo 65,536, into bits 15 to 0 of its end marker. The change lives in the spill read arbiter at the centre of the strip: four 16-bit counters, each incremented on the pop of a word of its slice and cleared on the pop of its marker, and a mux in front of the skid buffer's bits 15 to 0. It was made as an ECO on the routed tops of release 1.0, so release 1.0's RTL, testbench, scripts and databases are unchanged and still build byte for byte. This record covers the patch, the ECO stages, their trial runs, the sign-off of both ECO levels and what was not run.
+Release 1.1 puts each slice's spill word count, modulo 65,536, into bits 15 to 0 of its end marker. The change lives in the spill read arbiter at the centre of the strip: four 16-bit counters, each incremented on the pop of a word of its slice and cleared on the pop of its marker, and a mux in front of the skid buffer's bits 15 to 0. It was made as an ECO on the routed tops of release 1.0, so release 1.0's RTL, testbench, scripts and databases are unchanged and still build byte for byte. This record covers the patch, the ECO stages, their trial runs, the sign-off of both ECO levels, the clean-checkout release run of all six levels and what was not run.
 
 The patch
 ---------
@@ -217,9 +217,34 @@ Cell report
 
 The cell report counted the repair buffers inside the two reset synchronizer modules as synthesized logic, since it matched names from their start (60 in A, 73 in B). It now reads the name after the module path, so release 1.0's top has 10,502 synthesized cells and 8,869 (A) and 10,812 (B) timing repair cells, where the README had 10,562 and 8,809. Release 1.1's tops have 39,685 (A) and 42,050 (B) placed cells, and the unit 151,249 and 153,818.
 
+Clean-checkout release run
+--------------------------
+
+A fresh clone of commit ``78b48bb``, in a folder beside the locked limits and with ``build/`` linked to an empty folder, ran ``make -j2 signoff THREADS=14 SIGNOFF_FLAGS=--release``. It built all six levels, release 1.0's four and the two ECO levels, in 9 minutes. It then ran the sign-off command with ``--release`` on each level in turn, B's 1.1 frozen check against A's 1.1 (``--only frozen``) and ``make checks``. The whole run took 3 h 58 min 39 s of wall time (peak memory 12.6 GB), and make exited 0. DRC draws of further seeds ran beside it with 4 threads, which lengthened it. The final DEF, GDS and netlist of every level equal the development build's byte for byte.
+
+.. code-block:: text
+
+   signoff summary: ucu_slice SIGNOFF PASS ucu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+                    ucu SIGNOFF PASS ucu: 30 passed; not applicable: frozen, antenna, rebuilt, faults,
+                    ucu_slice_b SIGNOFF PASS ucu_slice_b: 30 passed; not applicable: antenna, rebuilt, levels, faults,
+                    ucu_b SIGNOFF PASS ucu_b: 31 passed; not applicable: antenna, rebuilt, faults,
+                    ucu_eco1 SIGNOFF PASS ucu_eco1: 31 passed; not applicable: antenna, rebuilt, faults,
+                    ucu_b_eco1 SIGNOFF PASS ucu_b_eco1: 31 passed; not applicable: antenna, rebuilt, faults,
+                    ucu_b_eco1_logic SIGNOFF PARTIAL ucu_b_eco1_logic (not signed off): 1 passed; ..., checks PASS
+   ucu_eco1    frozen   placement, pins, outline, ports: 0 changes     note: placement: frozen.except allows 134 changes
+               ir       drop/VDD 1.4693 %, drop/VSS 1.5936 % (at most 2.5)
+               mutants  all 90 %, 27 of 30 caught; control 95 %, 19 of 20 caught
+               record   16 of 16 items passed (setup 0.046705, hold 0.010058 ns, power 309.78 mW as recorded)
+   ucu_b_eco1  frozen   placement, pins, outline, ports: 0 changes     note: placement: frozen.except allows 142 changes
+               ir       drop/VDD 1.7176 %, drop/VSS 1.9159 % (at most 2.5)
+               mutants  all 90 %, 27 of 30 caught; control 95 %, 19 of 20 caught
+               record   16 of 16 items passed (setup 0.060843, hold 0.009973 ns, power 310.67 mW as recorded)
+   ucu_b_eco1_logic  frozen  5 of 5 items passed                  note: pins: frozen.except allows 69 changes
+
+Each ``--release`` run compared the locked limits (``lock``) and its figures with ``runs/signoff.csv`` (``record``), and every figure of every level equals the record within its tolerance. At a release the extra bench does not count, so the mutant draw of the ECO levels has the survivors 11, 19 and 22 (of 30) and 92 (of 20 in control logic), as the design's own bench alone gives above; both rates pass their bars. The first ``ucu_b_eco1`` run with ``--release`` was this one.
+
 What was not run
 ----------------
 
-- The clean-checkout run of ``make signoff`` with ``--release`` on all six levels. It takes over three hours on this machine, which did not fit the session after the ECO levels' own runs. In the development tree at commit ``c17a62c``, ``signoff run signoff/ucu_eco1.toml --release`` gave SIGNOFF PASS (31 passed, the record compared); ``ucu_b_eco1`` was not run with ``--release``.
 - DRC beyond each run's own draw. On this machine the draws that ran judged 80 of ``ucu_slice``'s 140 windows (the whole run and seeds 2 to 5), 82 of ``ucu_slice_b``'s 126 (the same seeds), 160 of ``ucu_eco1``'s 798 and 149 of ``ucu_b_eco1``'s 741 (the whole runs only), every draw with no violation (``make report-drc``). A slice draw took about 20 minutes beside the sign-off runs, and a top draw 33 to 35 minutes, so further seeds did not fit. The draw favours windows with more wires, so each new seed adds fewer windows (16, 11, 10 and 7 for the slice). Release 1.0's tops were not drawn again on this machine; their earlier coverage (228 of 798 and 213 of 741) is in run r08.
-- A probe of finding E2: B stitched in another order and held to A by ``ucu_b_eco1_logic``. The order is fixed by name in the script, and the check ran on the layouts as built.
+- A probe of finding E2: B stitched in another order and held to A by ``ucu_b_eco1_logic``. The order is fixed by name in the script, and the check ran on the layouts as built. Such a probe would test the sign-off command's own frozen check, which the project does not test.

@@ -207,4 +207,6 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - 36,150
      - 4,588
 
+Run r09 also records the clean-checkout ``--release`` run of all six levels at commit ``78b48bb``, which rebuilt every level byte for byte and gave the figures above on each.
+
 Sign-off slack (r04 to r09) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.

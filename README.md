@@ -6,9 +6,9 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 
 ## Status
 
-**Release 1.0: both revisions are signed off at both levels.** Every level gives SIGNOFF PASS on its final layout with its figures recorded (runs r07 and r08), and the project's own checks pass on both revisions: flat timing in both modes, insertion and skew, Vt mix, floorplan, scan flush, four-state reset and the pin comparison of B against A. Revision B's top reached that after an ECO on its routed database that buffers the scan ports' paths to slice 0 again, and after the drop analysis was given each bump pad's three M9 straps (r08). From a clean checkout of commit `5587458`, `make signoff` with `--release` rebuilt all four levels byte for byte as the development build, gave SIGNOFF PASS on each (29, 30, 30 and 31 checks passed), matched every recorded figure and passed `make checks`, in 2 h 16 min (r08). The run's own summary step still exited with an error, because it compared each verdict line whole; that is fixed, and the whole run was not repeated (r08). The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
+**Release 1.0: both revisions are signed off at both levels.** Every level gives SIGNOFF PASS on its final layout with its figures recorded (runs r07 and r08), and the project's own checks pass on both revisions: flat timing in both modes, insertion and skew, Vt mix, floorplan, scan flush, four-state reset and the pin comparison of B against A. Revision B's top reached that after an ECO on its routed database that buffers the scan ports' paths to slice 0 again, and after the drop analysis was given each bump pad's three M9 straps (r08). From a clean checkout of commit `5587458`, `make signoff` with `--release` rebuilt all four levels byte for byte as the development build, gave SIGNOFF PASS on each (29, 30, 30 and 31 checks passed), matched every recorded figure and passed `make checks`, in 2 h 16 min (r08). The run's own summary step still exited with an error, because it compared each verdict line whole; that is fixed, and release 1.1's clean-checkout run, which signed off release 1.0's four levels again, exited 0 (r09). The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
 
-**Release 1.1: both revisions' tops are signed off as an ECO.** Release 1.1 puts each slice's spill word count into bits 15 to 0 of its end marker (doc/interface.rst). The RTL and testbench changes are patches under `eco/`, and release 1.0 still builds as it was. A scripted ECO copies the changed cones of the patched RTL's synthesis (583 gates and 64 counter flops) into each revision's routed top, sweeps the 134 (A) or 142 (B) gates and buffers that they replace, and routes only the touched nets, with every release cell locked. `ucu_eco1` and `ucu_b_eco1` give SIGNOFF PASS with `--record` (30 checks each), equivalence with the patched RTL is proved, B's netlist is held to A's by sign-off's frozen check, and `make checks` passes on both ECO layouts (r09). The clean-checkout release run of all six levels was not run for release 1.1; in the development tree `ucu_eco1` also gave SIGNOFF PASS under `--release` (31 checks, r09).
+**Release 1.1: both revisions' tops are signed off as an ECO.** Release 1.1 puts each slice's spill word count into bits 15 to 0 of its end marker (doc/interface.rst). The RTL and testbench changes are patches under `eco/`, and release 1.0 still builds as it was. A scripted ECO copies the changed cones of the patched RTL's synthesis (583 gates and 64 counter flops) into each revision's routed top, sweeps the 134 (A) or 142 (B) gates and buffers that they replace, and routes only the touched nets, with every release cell locked. `ucu_eco1` and `ucu_b_eco1` give SIGNOFF PASS with `--record` (30 checks each), equivalence with the patched RTL is proved, B's netlist is held to A's by sign-off's frozen check, and `make checks` passes on both ECO layouts (r09). From a clean checkout of commit `78b48bb`, `make signoff` with `--release` rebuilt all six levels byte for byte as the development build, gave SIGNOFF PASS on each (29, 30, 30, 31, 31 and 31 checks passed), passed B's 1.1 frozen check against A's 1.1, matched every recorded figure and passed `make checks`, and make exited 0, in 3 h 59 min (r09).
 
 | Target (release 1.1) | Limit | Revision A (`ucu_eco1`) | Revision B (`ucu_b_eco1`) | Run |
 |---|---|---|---|---|
@@ -56,13 +56,13 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
-- Every sign-off check ran in full on all four levels of release 1.0, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08), and on both ECO levels of release 1.1 with `--record` (r09). Release 1.1 has not had a `--release` run from a clean checkout.
+- Every sign-off check ran in full on all four levels of release 1.0, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08), and on both ECO levels of release 1.1 with `--record` (r09). All six levels ran again with `--release` from a clean checkout of release 1.1 (r09).
 - The DRC deck judges about a fifth of a die's 10 um windows in one draw, favouring those with more wires. Further draws (`make drc-seeds`) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together. Still unjudged: 60 of 140 windows of `ucu_slice` and 44 of 126 of `ucu_slice_b` (whole run and seeds 2 to 5, r09), 638 of 798 of `ucu_eco1` and 592 of 741 of `ucu_b_eco1` (whole run only, r09), and 570 of 798 of `ucu` and 528 of 741 of `ucu_b` (r08). A slice draw takes about 20 minutes and a top draw over half an hour, and each new seed adds fewer new windows, so these were not drawn.
 - Release 1.0's testbench reaches a count of 2^31 - 1 by preloading one table entry through the register file's model, in an extra bench (`[[extra_bench]]`), since the main bench has its twelve runs and may not reach into the design. The extra bench counts for coverage and mutants but not at a release; release 1.1's marker runs stand there too.
 - ASAP7 has no LVS deck here: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. The flow's `make lvs` fails as installed and is not used.
 - The SRAMs are the kit's fakeram and fakeregfile models: typical timing only (derated by sign-off), no layout and no power model, each counted at 3 mW. Their timing, the power and the drop are estimates.
 - The drop assumes the processor's bumps as `signoff/bumps_a.toml` and `signoff/bumps_b.toml` give them (doc/integration.rst, Power).
-- Mutants that no port can show are listed with their reason in r06 and r07; with the saturation run, three survive (11, 19 and 92) in release 1.0 and 1.1 (r09). None is taken out of the draw.
+- Mutants that no port can show are listed with their reason in r06 and r07; with the saturation run, three survive (11, 19 and 92) in release 1.0 and 1.1 (r09). At a release, where the extra bench does not count, mutant 22 survives too, and the rates (90% of all, 95% of control) still pass their bars (r09). None is taken out of the draw.
 
 ## Using it
 
