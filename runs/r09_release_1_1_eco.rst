@@ -246,5 +246,5 @@ Each ``--release`` run compared the locked limits (``lock``) and its figures wit
 What was not run
 ----------------
 
-- DRC beyond each run's own draw. On this machine the draws that ran judged 80 of ``ucu_slice``'s 140 windows (the whole run and seeds 2 to 5), 82 of ``ucu_slice_b``'s 126 (the same seeds), 160 of ``ucu_eco1``'s 798 and 149 of ``ucu_b_eco1``'s 741 (the whole runs only), every draw with no violation (``make report-drc``). A slice draw took about 20 minutes beside the sign-off runs, and a top draw 33 to 35 minutes, so further seeds did not fit. The draw favours windows with more wires, so each new seed adds fewer windows (16, 11, 10 and 7 for the slice). Release 1.0's tops were not drawn again on this machine; their earlier coverage (228 of 798 and 213 of 741) is in run r08.
+- DRC beyond the draws below. On this machine the draws judged 87 of ``ucu_slice``'s 140 windows (the whole run and seeds 2 to 6) and 90 of ``ucu_slice_b``'s 126 (the same seeds). They also judged 318 of ``ucu_eco1``'s 798 and 294 of ``ucu_b_eco1``'s 741 (the whole runs and seeds 2 to 4). No draw found a violation (``checks/drc_windows.py``, as ``make report-drc`` runs it). The draw favours windows with more wires, so each new seed adds fewer windows: 16, 11, 10, 7 and 7 for ``ucu_slice``, and 69, 47 and 42 for ``ucu_eco1``. A slice draw took 12 to 20 minutes and a top draw 36 to 72 minutes, with 8 to 4 threads beside other runs, so the rest were not drawn. Release 1.0's tops were not drawn again on this machine; their earlier coverage (228 of 798 and 213 of 741) is in run r08.
 - A probe of finding E2: B stitched in another order and held to A by ``ucu_b_eco1_logic``. The order is fixed by name in the script, and the check ran on the layouts as built. Such a probe would test the sign-off command's own frozen check, which the project does not test.

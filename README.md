@@ -57,7 +57,7 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 ## What was and wasn't checked
 
 - Every sign-off check ran in full on all four levels of release 1.0, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08), and on both ECO levels of release 1.1 with `--record` (r09). All six levels ran again with `--release` from a clean checkout of release 1.1 (r09).
-- The DRC deck judges about a fifth of a die's 10 um windows in one draw, favouring those with more wires. Further draws (`make drc-seeds`) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together. Still unjudged: 60 of 140 windows of `ucu_slice` and 44 of 126 of `ucu_slice_b` (whole run and seeds 2 to 5, r09), 638 of 798 of `ucu_eco1` and 592 of 741 of `ucu_b_eco1` (whole run only, r09), and 570 of 798 of `ucu` and 528 of 741 of `ucu_b` (r08). A slice draw takes about 20 minutes and a top draw over half an hour, and each new seed adds fewer new windows, so these were not drawn.
+- The DRC deck judges about a fifth of a die's 10 um windows in one draw, favouring those with more wires. Further draws (`make drc-seeds`) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together. Still unjudged: 53 of 140 windows of `ucu_slice` and 36 of 126 of `ucu_slice_b` (whole run and seeds 2 to 6, r09), 480 of 798 of `ucu_eco1` and 447 of 741 of `ucu_b_eco1` (whole run and seeds 2 to 4, r09), and 570 of 798 of `ucu` and 528 of 741 of `ucu_b` (r08). A slice draw takes 12 to 20 minutes and a top draw 36 to 72 minutes, with 8 to 4 threads beside other runs. Each new seed adds fewer new windows (7 or 8 for a slice and about 40 for a top by the last seeds), so the rest were not drawn.
 - Release 1.0's testbench reaches a count of 2^31 - 1 by preloading one table entry through the register file's model, in an extra bench (`[[extra_bench]]`), since the main bench has its twelve runs and may not reach into the design. The extra bench counts for coverage and mutants but not at a release; release 1.1's marker runs stand there too.
 - ASAP7 has no LVS deck here: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. The flow's `make lvs` fails as installed and is not used.
 - The SRAMs are the kit's fakeram and fakeregfile models: typical timing only (derated by sign-off), no layout and no power model, each counted at 3 mW. Their timing, the power and the drop are estimates.
