@@ -3,8 +3,13 @@
 # Clocks
 # The sign-off modes set the periods before this file is read. The layout flow
 # reads this file alone, with the functional periods and the test pins free.
+# core_period is the speed grade's core clock: 1176 ps (850 MHz) unless a
+# grade's file sets it first.
+if {![info exists core_period]} {
+    set core_period 1176
+}
 if {![info exists clk_period]} {
-    set clk_period 1176
+    set clk_period $core_period
 }
 if {![info exists hclk_period]} {
     set hclk_period 2000
@@ -105,7 +110,7 @@ set_input_delay {*}$core 0 [get_ports test_mode]
 # test mode it stands in for every synchronized reset. We bound it by one
 # core period from the pin, leaving out the clock tree, and cut hold, which
 # has no meaning for a pin with no clock.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock crossings
@@ -114,7 +119,7 @@ set_false_path -hold -from [get_ports rst_n]
 # four-phase handshake holds steady for several cycles before it is read. One core period bounds the
 # wire and logic delay on each, leaving out the trees, so the handshake
 # latency stays as designed. Hold between unrelated clocks has no meaning.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,6 +1,9 @@
 # Pointer-UCU top level, functional mode (read before ucu.sdc)
 
-set clk_period 1176
+if {![info exists core_period]} {
+    set core_period 1176
+}
+set clk_period $core_period
 set hclk_period 2000
 
 # Scan and test mode are off in functional operation. Holding test_mode also

@@ -3,8 +3,13 @@
 # Clock
 # The sign-off modes set the period before this file is read. The layout flow
 # reads this file alone, with the functional period and scan_en free.
+# core_period is the speed grade's core clock: 1176 ps (850 MHz) unless a
+# grade's file sets it first.
+if {![info exists core_period]} {
+    set core_period 1176
+}
 if {![info exists clk_period]} {
-    set clk_period 1176
+    set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -31,7 +36,7 @@ set_load 5 [all_outputs]
 # The top registers every slice input and output once, next to the slice's
 # north edge. We give the top 470 ps of the period for its register, a mux,
 # the wire to our pins and the skew between the two trees, and the slice keeps
-# the other 706 ps. The numbers count from the mean clock arrival at our own
+# the rest of the period (706 ps at 850 MHz, 582 ps at 950 MHz). The numbers count from the mean clock arrival at our own
 # registers, which after the tree is the reference pin that the sign-off
 # helper picks at each corner.
 source /opt/signoff/sdc.tcl

@@ -100,9 +100,11 @@ set band [expr {round($scan_band * $dbu)}]
 set report [open $results/reports/scan_chains.txt w]
 set order [open $results/reports/scan_order.txt w]
 
-# The other outline revision keeps the chains of the reference layout
+# The other outline revision keeps the chains of the reference layout,
+# unless its settings stitch its own (a new netlist on the same outline)
 set reference_order {}
-if {[info exists ::env(REFERENCE_DIR)] && $::env(REFERENCE_DIR) ne ""} {
+if {[info exists ::env(REFERENCE_DIR)] && $::env(REFERENCE_DIR) ne ""
+    && !([info exists scan_own_order] && $scan_own_order)} {
   set file [open $::env(REFERENCE_DIR)/reports/scan_order.txt]
   while {[gets $file line] >= 0} {
     dict lappend reference_order [lindex $line 0] [lindex $line 1]

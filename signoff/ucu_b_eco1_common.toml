@@ -15,13 +15,3 @@ name = "ucu_slice"
 lef = "build/flow/ucu_slice_b/views/ucu_slice.lef"
 gds = "build/flow/ucu_slice_b/6_final.gds"
 lib = { slow = "build/flow/ucu_slice_b/views/ucu_slice_slow.lib", typical = "build/flow/ucu_slice_b/views/ucu_slice_typical.lib", fast = "build/flow/ucu_slice_b/views/ucu_slice_fast.lib" }
-
-# Runs that preload a table entry near saturation through the register
-# file's model, which the main bench may not reach into, and the runs of
-# the end marker's count. The main bench has its twelve runs already.
-[[extra_bench]]
-top = "ucu_tb"
-files = ["build/eco1/src/tb/ucu_ref_pkg.sv", "build/eco1/src/tb/ucu_tb.sv"]
-defines = ["TABLE_PRELOAD"]
-timescale = "1ns/1ps"
-plusargs = ["+test=saturation", "+test=marker_counts", "+test=marker_wrap", "+test=marker_clears"]

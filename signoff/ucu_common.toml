@@ -10,14 +10,6 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/ucu_func.sdc", "constraints/ucu.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ucu_shift.sdc", "constraints/ucu.sdc"]
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

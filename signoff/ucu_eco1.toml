@@ -1,6 +1,6 @@
 # Pointer-UCU unit top level, release 1.1 on revision A: the end marker's
 # spill word count, as an ECO on release 1.0's routed top
-include = ["signoff/ucu.limits.toml", "signoff/ucu_common.toml", "signoff/bumps_a.toml"]
+include = ["signoff/ucu.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_modes.toml", "signoff/eco1_bench.toml", "signoff/bumps_a.toml"]
 design = "designs/ucu_eco1.json"
 
 [vars]
@@ -69,13 +69,3 @@ max = 0.0
 [[goal]]
 figure = "nets_rerouted"
 max = 2000.0
-
-# Runs that preload a table entry near saturation through the register
-# file's model, which the main bench may not reach into, and the runs of
-# the end marker's count. The main bench has its twelve runs already.
-[[extra_bench]]
-top = "ucu_tb"
-files = ["build/eco1/src/tb/ucu_ref_pkg.sv", "build/eco1/src/tb/ucu_tb.sv"]
-defines = ["TABLE_PRELOAD"]
-timescale = "1ns/1ps"
-plusargs = ["+test=saturation", "+test=marker_counts", "+test=marker_wrap", "+test=marker_clears"]

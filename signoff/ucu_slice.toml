@@ -1,5 +1,5 @@
 # Pointer-UCU slice partition, revision A outline
-include = ["signoff/ucu_slice.limits.toml", "signoff/ucu_slice_common.toml"]
+include = ["signoff/ucu_slice.limits.toml", "signoff/ucu_slice_common.toml", "signoff/ucu_slice_modes.toml"]
 design = "designs/ucu_slice.json"
 
 [files]

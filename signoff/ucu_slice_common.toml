@@ -9,14 +9,6 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/ucu_slice_func.sdc", "constraints/ucu_slice.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ucu_slice_shift.sdc", "constraints/ucu_slice.sdc"]
-
 # Port budgets
 # The top registers every slice input and output once, in the strip just north
 # of the slice, so each port path has one register at either end. We split the
