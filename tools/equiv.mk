@@ -47,3 +47,21 @@ equiv_job = { \
 # real folder behind the build link. Only exit 0 is a proof.
 equiv_run = cd "$$(cd $(1) && pwd -P)" && { $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1 || { tail -30 $(2); false; }; } && \
   grep -h 'Verdict' $(2)
+
+# level_equiv LEVEL,TOP,RTL,CLOCKS,LINES,DIR: the target LEVEL-equiv proves
+# the level's final netlist equal to the RTL it was built from, in DIR/LEVEL.
+# Hardened blocks are boxes by their timing views, and the scan outputs,
+# which the RTL ties low, are left out on both sides. LINES go to the job.
+define level_equiv
+.PHONY: $(1)-equiv
+$(1)-equiv: MACRO_LIBS += $(block_libs_$(1))
+$(1)-equiv:
+	@for file in $(BUILD)/$(1)/6_final.odb $(3) $$(MACRO_LIBS); do \
+	  test -s $$$$file || { echo "missing input: $$$$file"; exit 1; }; done
+	rm -rf $(6)/$(1)
+	@mkdir -p $(6)/$(1)/in
+	$$(call equiv_netlist_run,$(BUILD)/$(1)/6_final.odb,$(6)/$(1)/$(2).v,$(6)/$(1)/in/netlist.v,scan_out,$(6)/$(1)/netlist.log)
+	$$(call equiv_reference_run,$(2),$(3),scan_out,$(6)/$(1)/in/reference.v,$(6)/$(1)/reference.log)
+	@$$(call equiv_job,$(2),$(4),scan_en=0,$(6)/$(1)/job.yaml,$(5))
+	$$(call equiv_run,$(6)/$(1),equiv.log)
+endef
