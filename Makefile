@@ -70,11 +70,12 @@ RTL_ucu = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 
 # The layout flow reads each level's constraints without a mode file, so
 # scan_en stays free. They source the sign-off helper for their port budgets.
-sdc_for = constraints/$(call base_level,$(1)).sdc
+sdc_for = $(if $(filter $(GRADE_LEVELS),$(1)),$(BUILD)/$(1)/constraints.sdc,constraints/$(call base_level,$(1)).sdc)
 
 # Outline revision B: the levels of A with a _b suffix, the same netlists,
-# and A's final layouts as references for pins and scan chains
-base_level = $(patsubst %_b,%,$(patsubst %_eco1,%,$(1)))
+# and A's final layouts as references for pins and scan chains. The 950 MHz
+# grade's levels have a _b950 suffix.
+base_level = $(patsubst %_b,%,$(patsubst %_b950,%,$(patsubst %_eco1,%,$(1))))
 A_LEVELS := ucu_slice ucu
 B_LEVELS := ucu_slice_b ucu_b
 LEVELS := $(A_LEVELS) $(B_LEVELS)
@@ -145,6 +146,10 @@ $(foreach level,ucu_slice ucu,$(eval $(call synth_level,$(level))))
 # B lays out A's netlists
 $(foreach level,$(B_LEVELS),$(eval $(BUILD)/$(level)/1_synth.v: $(BUILD)/$(call base_level,$(level))/1_synth.v ; \
   @mkdir -p $$(@D) && cp $$< $$@))
+
+# Release 1.2, the 950 MHz grade: its own synthesis, and B's layout stages
+include flow/grade950.mk
+LEVELS += $(GRADE_LEVELS)
 
 # Layout stages, each with its own script, database and DEF
 STAGES := 2_1_floorplan 2_2_pdn 2_3_taps 2_4_scan 3_1_global_place 3_2_detail_place
@@ -238,7 +243,7 @@ $(BUILD)/$(1)/views/ucu_slice_%.lib: $(BUILD)/$(1)/views/views.stamp
 	$(call layout_run,flow/timing_model.tcl,$(BUILD)/$(1)/logs/timing_model_$$*.log)
 endef
 
-$(foreach level,ucu_slice ucu_slice_b,$(eval $(call slice_views,$(level))))
+$(foreach level,ucu_slice ucu_slice_b ucu_slice_b950,$(eval $(call slice_views,$(level))))
 
 # Short names
 slice-synth: $(BUILD)/ucu_slice/1_synth.v
@@ -327,16 +332,19 @@ ci:
 	@MAKE="$(MAKE)" bash checks/ci_summary.sh $(CI_LANES)
 
 # The project's own checks, on the final outputs of one revision as they
-# stand (REV=a or REV=b, and a_eco1 or b_eco1 for release 1.1's tops), each
-# into its own folder. They rebuild none of them, since a layout run may be
-# writing there. `make checks` runs them on every revision, and the pin
-# comparison of B against A.
+# stand (REV=a or REV=b, a_eco1 or b_eco1 for release 1.1's tops, b950 for
+# release 1.2's grade), each into its own folder. They rebuild none of them,
+# since a layout run may be writing there. `make checks` runs them on every
+# revision, and the pin comparisons.
 REV ?= a
-REVISIONS := a b a_eco1 b_eco1
+REVISIONS := a b a_eco1 b_eco1 b950
 rev_check = $(if $(filter $(REV),$(REVISIONS)),,$(error REV must be one of $(REVISIONS)))
-slice_suffix = $(rev_check)$(if $(filter b%,$(REV)),_b)
+slice_suffix = $(rev_check)$(if $(filter b950,$(REV)),_b950,$(if $(filter b%,$(REV)),_b))
 SLICE_LEVEL = ucu_slice$(slice_suffix)
 TOP_LEVEL = ucu$(slice_suffix)$(if $(filter %_eco1,$(REV)),_eco1)
+# The grade's constraints start with its period, and its RTL is release 1.1's
+check_sdc_prefix = $(if $(filter b950,$(REV)),$(GRADE_SDC))
+CHECK_RTL = $(if $(filter %_eco1 b950,$(REV)),$(addprefix $(GRADE_SRC)/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL)),$(SIM_RTL))
 CHECK_DIR = build/checks/$(REV)
 CHECKS := check-floorplan check-vt check-flat check-scan check-xcheck
 .PHONY: checks signoff report-cells $(CHECKS) check-cell-models
@@ -378,7 +386,7 @@ report-cells:
 # Flat timing: each level's parasitics, then one session a mode. The bank
 # and spill SRAMs' views are read from the kit.
 FLAT_DIR = $(CHECK_DIR)/flat
-flat_env = MODE=$(1) OUT_DIR=$(FLAT_DIR) SDC_FILES="constraints/ucu_$(1).sdc constraints/ucu.sdc" \
+flat_env = MODE=$(1) OUT_DIR=$(FLAT_DIR) SDC_FILES="$(check_sdc_prefix) constraints/ucu_$(1).sdc constraints/ucu.sdc" \
   SLICE_NETLIST=$(BUILD)/$(SLICE_LEVEL)/6_final.v TOP_NETLIST=$(BUILD)/$(TOP_LEVEL)/6_final.v \
   SLICE_SPEF=$(FLAT_DIR)/ucu_slice.spef TOP_SPEF=$(FLAT_DIR)/ucu.spef \
   MACRO_LIBS="$(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)"
@@ -426,10 +434,10 @@ check-scan: check-cell-models
 
 # No unknown control output after the resets, on the RTL and on the flat netlist
 check-xcheck: check-cell-models
-	$(call check_inputs,$(FINAL_NETLISTS))
+	$(call check_inputs,$(FINAL_NETLISTS) $(CHECK_RTL))
 	@mkdir -p $(CHECK_DIR)/xcheck
 	@status=0; \
-	$(call check_sim_run,$(addprefix -v ,$(SIM_CELLS)) $(SIM_RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,,$(CHECK_DIR)/xcheck/rtl.log) || status=1; \
+	$(call check_sim_run,$(addprefix -v ,$(SIM_CELLS)) $(CHECK_RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,,$(CHECK_DIR)/xcheck/rtl.log) || status=1; \
 	echo "RTL: $$(grep -E '^(XCHECK|[0-9]+ samples)' $(CHECK_DIR)/xcheck/rtl.log | tr '\n' ' ')"; \
 	grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck/rtl.log || status=1; \
 	$(call check_sim_run,$(NETLIST_SIM_FILES) tests/xcheck/xcheck_tb.sv,xcheck_tb,$(check_sim_netlist_options),$(CHECK_DIR)/xcheck/netlist.log) || status=1; \
@@ -437,19 +445,45 @@ check-xcheck: check-cell-models
 	grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck/netlist.log || status=1; \
 	exit $$status
 
-# Sign-off: every level of both revisions rebuilt to GDS, the sign-off
-# command on each in turn, then the project's own checks. Every part runs,
-# and the run fails unless each level says SIGNOFF PASS and the checks pass.
-# The verdicts are read in a line of their own, so that make -n runs no
-# sign-off. SIGNOFF_FLAGS passes options to each run, such as --record.
-SIGNOFF_LEVELS := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1
+# Sign-off of one release: its levels rebuilt to GDS, the sign-off command
+# on each in turn, then the project's own checks on its revisions. Every
+# part runs, and the run fails unless each level says SIGNOFF PASS and the
+# checks pass. The verdicts are read in a line of their own, so that make -n
+# runs no sign-off. RELEASE chooses the release (1.0, 1.1, 1.2, or all).
+# A top's levels check reads its slices' own runs, so release 1.1 signs off
+# release 1.0's slices again before its tops. SIGNOFF_FLAGS passes options
+# to each run, such as --record or --release.
+RELEASE ?= 1.2
 SIGNOFF_FLAGS ?=
-
+release_levels_1.0 := ucu_slice ucu ucu_slice_b ucu_b
+release_levels_1.1 := ucu_slice ucu_slice_b ucu_eco1 ucu_b_eco1
+release_levels_1.2 := $(GRADE_LEVELS)
+release_levels_all := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1 $(GRADE_LEVELS)
 # Release 1.1 on B is also held to release 1.1 on A by a second
 # configuration, whose frozen check alone runs
-SIGNOFF_PARTS := ucu_b_eco1_logic
+release_parts_1.1 := ucu_b_eco1_logic
+release_parts_all := ucu_b_eco1_logic
+release_checks_1.0 := a b
+release_checks_1.1 := a_eco1 b_eco1
+release_checks_1.2 := b950
+release_checks_all := $(REVISIONS)
+release_builds_1.0 := slice-final slice-views top-final slice-b-final slice-b-views top-b-final
+release_builds_1.1 := $(release_builds_1.0) eco1
+release_builds_1.2 := grade
+release_builds_all := $(release_builds_1.1) grade
+release_pins_1.0 := ucu_slice:ucu_slice_b ucu:ucu_b
+release_pins_1.1 := ucu_eco1:ucu_b_eco1
+release_pins_1.2 := ucu_slice_b:ucu_slice_b950 ucu_b_eco1:ucu_b950
+release_pins_all := $(release_pins_1.0) $(release_pins_1.1) $(release_pins_1.2)
+# Release 1.2 also rebuilds releases 1.0 and 1.1 and compares them with
+# their recorded checksums
+release_sums_1.2 := check-releases
+release_sums_all := check-releases
+$(if $(release_levels_$(RELEASE)),,$(error RELEASE must be 1.0, 1.1, 1.2 or all))
+SIGNOFF_LEVELS := $(release_levels_$(RELEASE))
+SIGNOFF_PARTS := $(release_parts_$(RELEASE))
 
-signoff: slice-final slice-views top-final slice-b-final slice-b-views top-b-final eco1
+signoff: $(release_builds_$(RELEASE))
 	@mkdir -p build/signoff
 	@for level in $(SIGNOFF_LEVELS); do \
 	  rm -f build/signoff/$$level.log; \
@@ -472,9 +506,13 @@ signoff: slice-final slice-views top-final slice-b-final slice-b-views top-b-fin
 	  summary="$$summary $$part $${verdict:-no verdict},"; \
 	  case "$$verdict" in "SIGNOFF PARTIAL"*) ;; *) status=1 ;; esac; \
 	done; \
-	if $(MAKE) --no-print-directory checks; then summary="$$summary checks PASS"; \
-	else summary="$$summary checks FAIL"; status=1; fi; \
-	echo "signoff summary:$$summary"; exit $$status
+	if $(MAKE) --no-print-directory checks REVISIONS="$(release_checks_$(RELEASE))" PINS_PAIRS="$(release_pins_$(RELEASE))"; \
+	then summary="$$summary checks PASS"; else summary="$$summary checks FAIL"; status=1; fi; \
+	for check in $(release_sums_$(RELEASE)); do \
+	  if $(MAKE) --no-print-directory $$check; then summary="$$summary $$check PASS"; \
+	  else summary="$$summary $$check FAIL"; status=1; fi; \
+	done; \
+	echo "signoff summary (release $(RELEASE)):$$summary"; exit $$status
 
 # Further DRC draws on every final GDS, one folder a level and seed, and the
 # windows that the whole runs' draws and these covered together (a report;
@@ -495,6 +533,24 @@ report-drc:
 	  for folder in $$(ls -d build/drc/$${level}_seed* 2>/dev/null); do runs="$$runs $${folder##*_}=$$folder"; done; \
 	  echo "$$level:"; $${PYTHON_EXE:-python3} checks/drc_windows.py --def $(BUILD)/$$level/6_final.def $$runs || status=1; \
 	done; exit $$status; } | tee build/checks/drc_windows.txt
+
+# Releases 1.0 and 1.1 still build byte for byte: their six levels are
+# rebuilt, and the final DEF, GDS and netlist of each are compared with the
+# checksums of release 1.1's clean-checkout release run (run r09). The
+# self-test alters one recorded checksum, which the comparison must reject.
+RELEASE_SUMS := runs/releases_1_0_1_1.sha256
+.PHONY: check-releases check-releases-selftest
+check-releases: $(release_builds_1.1)
+	python3 checks/release_sums.py check --flow $(BUILD) --sums $(RELEASE_SUMS)
+
+check-releases-selftest:
+	@mkdir -p build/selftest
+	awk '!/^#/ && !done { $$1 = substr($$1, 1, 63) (substr($$1, 64) == "0" ? "1" : "0"); done = 1 } { print }' \
+	  OFS='  ' $(RELEASE_SUMS) > build/selftest/release_sums_altered.sha256
+	if python3 checks/release_sums.py check --flow $(BUILD) --sums build/selftest/release_sums_altered.sha256 \
+	  > build/selftest/release_sums_altered.txt; then echo "the comparison passed an altered checksum"; false; fi
+	grep '^FAIL ' build/selftest/release_sums_altered.txt
+	@echo "the comparison rejected the altered checksum, as it must"
 
 versions:
 	@$(tool_versions)

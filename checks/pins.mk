@@ -2,8 +2,10 @@
 
 PINS_FLOW_DIR ?= build/flow
 PINS_CHECK_DIR ?= build/checks
-# Pairs of A's level and B's, release 1.1's top too
-PINS_PAIRS := ucu_slice:ucu_slice_b ucu:ucu_b ucu_eco1:ucu_b_eco1
+# Pairs of A's level and B's, release 1.1's top too, and release 1.2's
+# grade against revision B's levels of releases 1.0 and 1.1, whose outline
+# it keeps
+PINS_PAIRS := ucu_slice:ucu_slice_b ucu:ucu_b ucu_eco1:ucu_b_eco1 ucu_slice_b:ucu_slice_b950 ucu_b_eco1:ucu_b950
 PIN_COMPARE ?= python3 checks/pin_compare.py
 
 .PHONY: check-pins check-pins-selftest
@@ -13,7 +15,7 @@ check-pins:
 	@status=0; \
 	for pair in $(PINS_PAIRS); do \
 	  level=$${pair%%:*}; a=$(PINS_FLOW_DIR)/$$level/6_final.def; b=$(PINS_FLOW_DIR)/$${pair##*:}/6_final.def; \
-	  report=$(PINS_CHECK_DIR)/pins_$$level.txt; rm -f $$report; \
+	  report=$(PINS_CHECK_DIR)/pins_$${pair##*:}.txt; rm -f $$report; \
 	  if ! test -s $$a || ! test -s $$b; then \
 	    for file in $$a $$b; do test -s $$file || echo "missing input: $$file"; done; \
 	    echo "$$level pins: FAIL (missing input)"; status=1; continue; \

@@ -103,24 +103,10 @@ eco1-b: $(addprefix $(BUILD)/ucu_b_eco1/,6_final.odb 6_final.v 6_final.gds)
 eco1: eco1-a eco1-b
 
 # Equivalence of each ECO level's final netlist with the patched RTL. The
-# slices are boxes by their timing view, and the scan outputs, which the
-# RTL ties low, are left out on both sides. The top has two clocks, so the
-# rule that relates control signals to one clock is off.
+# top has two clocks, so the rule that relates control signals to one clock
+# is off.
 ECO1_EQUIV_DIR := build/eco1/equiv
-define eco1_equiv
-.PHONY: $(1)-equiv
-$(1)-equiv: MACRO_LIBS += $(block_libs_$(1))
-$(1)-equiv:
-	@for file in $(BUILD)/$(1)/6_final.odb $(RTL_ucu_eco1) $$(MACRO_LIBS); do \
-	  test -s $$$$file || { echo "missing input: $$$$file"; exit 1; }; done
-	rm -rf $(ECO1_EQUIV_DIR)/$(1)
-	@mkdir -p $(ECO1_EQUIV_DIR)/$(1)/in
-	$$(call equiv_netlist_run,$(BUILD)/$(1)/6_final.odb,$(ECO1_EQUIV_DIR)/$(1)/ucu.v,$(ECO1_EQUIV_DIR)/$(1)/in/netlist.v,scan_out,$(ECO1_EQUIV_DIR)/$(1)/netlist.log)
-	$$(call equiv_reference_run,ucu,$(RTL_ucu_eco1),scan_out,$(ECO1_EQUIV_DIR)/$(1)/in/reference.v,$(ECO1_EQUIV_DIR)/$(1)/reference.log)
-	@$$(call equiv_job,ucu,clk hclk,scan_en=0,$(ECO1_EQUIV_DIR)/$(1)/job.yaml,control_rule:off)
-	$$(call equiv_run,$(ECO1_EQUIV_DIR)/$(1),equiv.log)
-endef
-$(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_equiv,$(level))))
+$(foreach level,$(ECO1_LEVELS),$(eval $(call level_equiv,$(level),ucu,$(RTL_ucu_eco1),clk hclk,control_rule:off,$(ECO1_EQUIV_DIR))))
 
 # Details of the area that the ECO changed, above the centre channel (um)
 ECO1_DETAIL_AREA := 262 84 330 136

@@ -15,13 +15,18 @@ handoff_name_a := A
 handoff_name_b := B
 handoff_name_a_eco1 := A, release 1.1
 handoff_name_b_eco1 := B, release 1.1
+handoff_name_b950 := B, release 1.2 (950 MHz grade)
 handoff_suffix_a :=
 handoff_suffix_b := _b
 handoff_suffix_a_eco1 :=
 handoff_suffix_b_eco1 := _b
+handoff_suffix_b950 := _b950
 handoff_level_a_eco1_ucu := ucu_eco1
 handoff_level_b_eco1_ucu := ucu_b_eco1
 handoff_flow = $(BUILD)/$(or $(handoff_level_$(1)_$(2)),$(2)$(handoff_suffix_$(1)))
+
+# The grade's constraints start with its file, which sets the core period
+handoff_sdc_prefix_b950 = $(GRADE_SDC)
 
 # Clocks whose insertion each level's timing views must carry
 handoff_clocks_ucu_slice := clk
@@ -104,11 +109,11 @@ $(3)/$(2).lef: $(4)/inputs.stamp
 # Timing views in func mode, without the driving cells, which the model
 # would count into every arc. The database is loaded with the level's own
 # constraints, and the mode's are read once the clocks are propagated.
-$(4)/$(2)_level.sdc: constraints/$(2).sdc
+$(4)/$(2)_level.sdc: $(handoff_sdc_prefix_$(1)) constraints/$(2).sdc
 	@mkdir -p $$(@D)
-	grep -v 'set_driving_cell' $$< > $$@
+	cat $$^ | grep -v 'set_driving_cell' > $$@
 
-$(4)/$(2)_func.sdc: constraints/$(2)_func.sdc constraints/$(2).sdc
+$(4)/$(2)_func.sdc: $(handoff_sdc_prefix_$(1)) constraints/$(2)_func.sdc constraints/$(2).sdc
 	@mkdir -p $$(@D)
 	cat $$^ | grep -v 'set_driving_cell' > $$@
 
@@ -131,10 +136,10 @@ $(HANDOFF_CORNERS:%=$(3)/$(2)_%.spef): $(4)/$(2).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# Constraints by mode, the mode file first
-$(3)/$(2)_%.sdc: constraints/$(2)_%.sdc constraints/$(2).sdc
+# Constraints by mode, the mode file first, after the grade's file if any
+$(3)/$(2)_%.sdc: $(handoff_sdc_prefix_$(1)) constraints/$(2)_%.sdc constraints/$(2).sdc
 	@mkdir -p $$(@D)
-	{ echo "# $(2), $$* mode: constraints/$(2)_$$*.sdc followed by constraints/$(2).sdc"; cat $$^; } > $$@
+	{ echo "# $(2), $$* mode: $(addsuffix $(space)followed by ,$(handoff_sdc_prefix_$(1)))constraints/$(2)_$$*.sdc followed by constraints/$(2).sdc"; cat $$^; } > $$@
 endef
 
 # handoff_revision REVISION
@@ -156,7 +161,7 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call hando
 	@cat $$@
 endef
 
-HANDOFF_REVISIONS := a b a_eco1 b_eco1
+HANDOFF_REVISIONS := a b a_eco1 b_eco1 b950
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 .PHONY: handoff

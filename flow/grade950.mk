@@ -1,0 +1,71 @@
+# Release 1.2: the 950 MHz speed grade on revision B's outline, with
+# release 1.1's function. Both levels are synthesized again from the patched
+# RTL at the grade's period and laid out with revision B's flow and stages,
+# the scan-port path stage included. Their outline, pins and ports are
+# revision B's; the constraints are each level's own, read after the grade's
+# file, which sets the core period.
+
+GRADE_LEVELS := ucu_slice_b950 ucu_b950
+GRADE_SDC := constraints/grade_950.sdc
+
+# The patched copies of the RTL that eco/eco1.mk makes (the slice's sources
+# are release 1.0's, copied with the rest)
+GRADE_SRC := build/eco1/src
+RTL_ucu_slice_b950 = $(addprefix $(GRADE_SRC)/,$(RTL_ucu_slice))
+RTL_ucu_b950 = $(addprefix $(GRADE_SRC)/,$(RTL_ucu))
+$(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/slice/*.sv))): $(GRADE_SRC)/rtl/ucu_pkg.sv
+	@test -s $@
+
+# Each level's constraints for the layout flow: the grade's file, then the
+# level's own, in one file for the tools that read one
+define grade_sdc
+$(BUILD)/$(1)/constraints.sdc: $(GRADE_SDC) constraints/$(call base_level,$(1)).sdc FORCE
+	@mkdir -p $$(@D)
+	@{ echo "# $(1): $(GRADE_SDC) followed by constraints/$(call base_level,$(1)).sdc"; \
+	  cat $(GRADE_SDC) constraints/$(call base_level,$(1)).sdc; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+$(foreach level,$(GRADE_LEVELS),$(eval $(call grade_sdc,$(level))))
+
+# The top reads the grade's slice as a hardened block
+SLICE_VIEWS_B950 := $(BUILD)/ucu_slice_b950/views
+synth_inputs_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice_slow.lib
+synth_libs_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice_slow.lib
+synth_boxes_ucu_b950 :=
+synth_kept_ucu_b950 := $(synth_kept_ucu)
+synth_inputs_ucu_slice_b950 :=
+synth_libs_ucu_slice_b950 :=
+synth_boxes_ucu_slice_b950 :=
+synth_kept_ucu_slice_b950 := $(synth_kept_ucu_slice)
+$(foreach level,$(GRADE_LEVELS),$(eval $(call synth_level,$(level))))
+
+# Layout settings: revision B's, with the grade's changes on top
+cfg_files_ucu_slice_b950 := flow/ucu_slice_b950.cfg.tcl $(cfg_files_ucu_slice_b)
+cfg_files_ucu_b950 := flow/ucu_b950.cfg.tcl $(cfg_files_ucu_b)
+
+block_lefs_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice.lef
+block_libs_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice_slow.lib
+block_libs_fast_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice_fast.lib
+block_clock_ucu_b950 := $(BUILD)/ucu_slice_b950/reports/clock_mean.txt
+block_gds_ucu_b950 := $(BUILD)/ucu_slice_b950/6_final.gds
+gds_empty_ucu_slice_b950 := $(gds_empty_ucu_slice)
+gds_empty_ucu_b950 := $(gds_empty_ucu)
+
+# Pins from revision B's final layouts: the slice's from release 1.0's
+# slice, the top's from release 1.1's top. The chains are stitched anew by
+# location, since the netlist is new.
+reference_ucu_slice_b950 := ucu_slice_b
+reference_ucu_b950 := ucu_b_eco1
+
+# Equivalence of each final netlist with the RTL it was built from
+GRADE_EQUIV_DIR := build/grade/equiv
+$(eval $(call level_equiv,ucu_slice_b950,ucu_slice,$(RTL_ucu_slice_b950),clk,,$(GRADE_EQUIV_DIR)))
+$(eval $(call level_equiv,ucu_b950,ucu,$(RTL_ucu_b950),clk hclk,control_rule:off,$(GRADE_EQUIV_DIR)))
+
+.PHONY: grade-slice-place grade-top-place grade-slice-final grade-top-final grade-slice-views grade
+grade-slice-place: $(BUILD)/ucu_slice_b950/3_2_detail_place.odb
+grade-top-place: $(BUILD)/ucu_b950/3_2_detail_place.odb
+grade-slice-final: $(addprefix $(BUILD)/ucu_slice_b950/,6_final.odb 6_final.v 6_final.gds)
+grade-slice-views: $(addprefix $(SLICE_VIEWS_B950)/ucu_slice,.lef _slow.lib _typical.lib _fast.lib)
+grade-top-final: $(addprefix $(BUILD)/ucu_b950/,6_final.odb 6_final.v 6_final.gds)
+grade: grade-slice-final grade-slice-views grade-top-final

@@ -1,0 +1,19 @@
+# Pointer-UCU slice partition, release 1.2: the 950 MHz grade on the
+# revision B outline, a new synthesis of release 1.1's RTL laid out again
+include = ["signoff/ucu_slice_b950.limits.toml", "signoff/ucu_slice_common.toml"]
+design = "designs/ucu_slice_b950.json"
+
+[files]
+synth = "build/flow/ucu_slice_b950/1_synth.v"
+def = "build/flow/ucu_slice_b950/6_final.def"
+gds = "build/flow/ucu_slice_b950/6_final.gds"
+
+# The grade's file sets the core period, then each mode's file and the
+# slice's constraints follow
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_950.sdc", "constraints/ucu_slice_func.sdc", "constraints/ucu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_950.sdc", "constraints/ucu_slice_shift.sdc", "constraints/ucu_slice.sdc"]
