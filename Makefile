@@ -344,7 +344,8 @@ SLICE_LEVEL = ucu_slice$(slice_suffix)
 TOP_LEVEL = ucu$(slice_suffix)$(if $(filter %_eco1,$(REV)),_eco1)
 # The grade's constraints start with its period, and its RTL is release 1.1's
 check_sdc_prefix = $(if $(filter b950,$(REV)),$(GRADE_SDC))
-CHECK_RTL = $(if $(filter %_eco1 b950,$(REV)),$(addprefix $(GRADE_SRC)/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL)),$(SIM_RTL))
+check_rtl_dir = $(if $(filter b950,$(REV)),$(GRADE_SRC),$(if $(filter %_eco1,$(REV)),$(GRADE_BASE)))
+CHECK_RTL = $(if $(check_rtl_dir),$(addprefix $(check_rtl_dir)/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL)),$(SIM_RTL))
 CHECK_DIR = build/checks/$(REV)
 CHECKS := check-floorplan check-vt check-flat check-scan check-xcheck
 .PHONY: checks signoff report-cells $(CHECKS) check-cell-models
@@ -533,6 +534,23 @@ report-drc:
 	  for folder in $$(ls -d build/drc/$${level}_seed* 2>/dev/null); do runs="$$runs $${folder##*_}=$$folder"; done; \
 	  echo "$$level:"; $${PYTHON_EXE:-python3} checks/drc_windows.py --def $(BUILD)/$$level/6_final.def $$runs || status=1; \
 	done; exit $$status; } | tee build/checks/drc_windows.txt
+
+# Worst setup path of each class at one stage of a level (a report, read
+# to judge a placement): make path-classes CLASS_LEVEL=ucu_b950 CLASS_STAGE=3_2_detail_place
+# With CLASS_MODE=func the test pins are held at 0, as sign-off's
+# functional mode holds them; the flow's constraints leave them free.
+CLASS_LEVEL ?= ucu_b950
+CLASS_STAGE ?= 3_2_detail_place
+CLASS_MODE ?=
+class_name = classes_$(CLASS_STAGE)$(if $(CLASS_MODE),_$(CLASS_MODE))
+.PHONY: path-classes
+path-classes:
+	$(call check_inputs,$(BUILD)/$(CLASS_LEVEL)/$(CLASS_STAGE).odb)
+	@mkdir -p $(BUILD)/$(CLASS_LEVEL)/logs $(BUILD)/$(CLASS_LEVEL)/reports
+	$(call layout_env,$(CLASS_LEVEL),classes,$(BUILD)/$(CLASS_LEVEL)/$(CLASS_STAGE).odb) \
+	CLASS_MODE=$(CLASS_MODE) CLASS_REPORT=$(BUILD)/$(CLASS_LEVEL)/reports/$(class_name).txt \
+	$(call layout_run,checks/path_classes.tcl,$(BUILD)/$(CLASS_LEVEL)/logs/$(class_name).log)
+	@cat $(BUILD)/$(CLASS_LEVEL)/reports/$(class_name).txt
 
 # Releases 1.0 and 1.1 still build byte for byte: their six levels are
 # rebuilt, and the final DEF, GDS and netlist of each are compared with the
