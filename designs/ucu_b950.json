@@ -1,10 +1,10 @@
 {
   "top": "ucu",
   "files": [
-    "build/eco1/src/rtl/ucu_pkg.sv",
-    "build/eco1/src/rtl/common/*.sv",
-    "build/eco1/src/rtl/slice/*.sv",
-    "build/eco1/src/rtl/top/*.sv"
+    "build/grade/src/rtl/ucu_pkg.sv",
+    "build/grade/src/rtl/common/*.sv",
+    "build/grade/src/rtl/slice/*.sv",
+    "build/grade/src/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [

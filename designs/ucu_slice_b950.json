@@ -1,9 +1,9 @@
 {
   "top": "ucu_slice",
   "files": [
-    "build/eco1/src/rtl/ucu_pkg.sv",
-    "build/eco1/src/rtl/common/*.sv",
-    "build/eco1/src/rtl/slice/*.sv"
+    "build/grade/src/rtl/ucu_pkg.sv",
+    "build/grade/src/rtl/common/*.sv",
+    "build/grade/src/rtl/slice/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -21,7 +21,7 @@
   "bench": {
     "top": "ucu_tb",
     "files": [
-      "build/eco1/src/rtl/top/*.sv",
+      "build/grade/src/rtl/top/*.sv",
       "build/eco1/src/tb/ucu_ref_pkg.sv",
       "build/eco1/src/tb/ucu_tb.sv"
     ],

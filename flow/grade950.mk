@@ -8,13 +8,32 @@
 GRADE_LEVELS := ucu_slice_b950 ucu_b950
 GRADE_SDC := constraints/grade_950.sdc
 
-# The patched copies of the RTL that eco/eco1.mk makes (the slice's sources
-# are release 1.0's, copied with the rest)
-GRADE_SRC := build/eco1/src
+# The grade's RTL: release 1.1's patched copies (eco/eco1.mk, whose copy
+# holds the slice's sources too, as release 1.0 has them) with the grade's
+# own patches on top. eco/grade950_rtl.patch registers hresetn on hclk at the
+# east edge before it crosses into the core's synchronizer, since the path
+# from the pin missed the core-period bound at the first placement (run r10).
+GRADE_BASE := build/eco1/src
+GRADE_SRC := build/grade/src
+GRADE_PATCHES := eco/grade950_rtl.patch
+GRADE_BASE_RTL = $(addprefix $(GRADE_BASE)/,$(RTL_ucu) $(sort $(wildcard rtl/slice/*.sv)))
+$(addprefix $(GRADE_BASE)/,$(sort $(wildcard rtl/slice/*.sv))): $(GRADE_BASE)/rtl/ucu_pkg.sv
+	@test -s $@
 RTL_ucu_slice_b950 = $(addprefix $(GRADE_SRC)/,$(RTL_ucu_slice))
 RTL_ucu_b950 = $(addprefix $(GRADE_SRC)/,$(RTL_ucu))
-$(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/slice/*.sv))): $(GRADE_SRC)/rtl/ucu_pkg.sv
-	@test -s $@
+
+build/grade/src.stamp: $(GRADE_BASE_RTL) $(GRADE_PATCHES) FORCE
+	$(write_stamp)
+
+$(sort $(RTL_ucu_slice_b950) $(RTL_ucu_b950)) &: build/grade/src.stamp
+	rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	cp -r $(GRADE_BASE)/rtl $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch; done
+	@touch $(sort $(RTL_ucu_slice_b950) $(RTL_ucu_b950))
+
+.PHONY: grade-sources
+grade-sources: $(sort $(RTL_ucu_slice_b950) $(RTL_ucu_b950))
 
 # Each level's constraints for the layout flow: the grade's file, then the
 # level's own, in one file for the tools that read one
@@ -32,11 +51,11 @@ SLICE_VIEWS_B950 := $(BUILD)/ucu_slice_b950/views
 synth_inputs_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice_slow.lib
 synth_libs_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice_slow.lib
 synth_boxes_ucu_b950 :=
-synth_kept_ucu_b950 := $(synth_kept_ucu)
+synth_kept_ucu_b950 = $(synth_kept_ucu)
 synth_inputs_ucu_slice_b950 :=
 synth_libs_ucu_slice_b950 :=
 synth_boxes_ucu_slice_b950 :=
-synth_kept_ucu_slice_b950 := $(synth_kept_ucu_slice)
+synth_kept_ucu_slice_b950 = $(synth_kept_ucu_slice)
 $(foreach level,$(GRADE_LEVELS),$(eval $(call synth_level,$(level))))
 
 # Layout settings: revision B's, with the grade's changes on top
@@ -48,8 +67,8 @@ block_libs_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice_slow.lib
 block_libs_fast_ucu_b950 := $(SLICE_VIEWS_B950)/ucu_slice_fast.lib
 block_clock_ucu_b950 := $(BUILD)/ucu_slice_b950/reports/clock_mean.txt
 block_gds_ucu_b950 := $(BUILD)/ucu_slice_b950/6_final.gds
-gds_empty_ucu_slice_b950 := $(gds_empty_ucu_slice)
-gds_empty_ucu_b950 := $(gds_empty_ucu)
+gds_empty_ucu_slice_b950 = $(gds_empty_ucu_slice)
+gds_empty_ucu_b950 = $(gds_empty_ucu)
 
 # Pins from revision B's final layouts: the slice's from release 1.0's
 # slice, the top's from release 1.1's top. The chains are stitched anew by

@@ -35,3 +35,11 @@ sdc = ["constraints/grade_950.sdc", "constraints/ucu_shift.sdc", "constraints/uc
 start = "build/flow/ucu_b_eco1/6_final.def"
 keep = ["pins", "outline", "ports"]
 reason = "the 950 MHz grade is a new layout of release 1.1's function in release 1.1's footprint on revision B"
+
+# The grade registers hresetn on hclk before the core's synchronizer
+# (eco/grade950_rtl.patch), so the fabric reset crosses from that register
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn_edge"]
+to = ["u_fabric_reset_sync.*"]
+reason = "the fabric reset, registered on hclk at the east edge, reaches the core domain through a two-flop synchronizer, to hold the handshake idle"
