@@ -47,7 +47,8 @@ if {$level_kind eq "slice"} {
     {spill_wires {cells gen_slice*.u_spill_queue.*} {cells u_spill_arbiter.*}}
     {scan_in_ports {ports scan_in*} {any}}
     {scan_out_ports {any} {ports scan_out*}}
-    {hresetn_to_reset_sync {ports hresetn} {cells u_fabric_reset_sync.meta*}}
+    {hresetn_input {ports hresetn} {any}}
+    {into_fabric_reset_sync {any} {cells u_fabric_reset_sync.meta*}}
     {key_inputs {ports key*} {any}}
     {result_outputs {any} {ports res_*}}
     {spill_outputs {any} {ports spill_*}}
@@ -98,9 +99,13 @@ foreach class $classes {
   set end [get_full_name [get_property $path endpoint]]
   puts $out [format "%-24s %9.1f  %s -> %s" $name $slack $start $end]
 }
-set violators [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set violators [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
 puts $out [format "%-24s %9.1f  over %d endpoints below zero" total_negative \
-  [expr {1e12 * [sta::total_negative_slack_cmd max]}] $violators]
+  [expr {1e12 * [sta::total_negative_slack_cmd max]}] [llength $violators]]
+foreach path [lrange $violators 0 19] {
+  puts $out [format "  %9.1f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $out
 puts [read [open $report_file]]
 if {$failed} {
