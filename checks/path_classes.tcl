@@ -1,7 +1,8 @@
 # Worst setup path (ps) of each class of a level's stage, at the slow corner, with
 # the level's layout constraints (scan_en free, or held at 0 with CLASS_MODE=func). A placed stage is timed with
 # ideal clocks and placement parasitics, a stage after the tree with
-# propagated clocks, and a routed one with global-route parasitics. Each class
+# propagated clocks, a globally routed one with global-route parasitics and
+# a routed one with extracted parasitics. Each class
 # names its start and end points; a class with no path fails the report.
 # After the tree the constraints propagate the clocks and count the port
 # budgets from the mean arrival, as in the flow's later stages
@@ -19,7 +20,9 @@ if {$::env(CLASS_MODE) eq "func"} {
 } elseif {$::env(CLASS_MODE) ne ""} {
   error "classes: unknown mode $::env(CLASS_MODE)"
 }
-if {[regexp {^5_|^6_|^7_} $stage_name]} {
+if {[regexp {^5_[23]|^6_|^7_3} $stage_name]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+} elseif {[regexp {^5_|^7_} $stage_name]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

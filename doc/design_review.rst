@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. The rows marked L1 to L6 are faults that the layout runs found. The rows marked E1 to E4 are the review of release 1.1, which adds the spill word count to the end marker as an ECO on the routed tops. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
+The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. The rows marked L1 to L6 are faults that the layout runs found. The rows marked E1 to E4 are the review of release 1.1, which adds the spill word count to the end marker as an ECO on the routed tops. Release 1.2, the 950 MHz grade, has a table of its own at the end. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,63 @@ The plan was reviewed against the requirements before any RTL was written, and a
      - Fill comes out only in one square above the centre channel that frees four times the new cells' area, and goes back after routing. Sign-off's frozen placement compares logic cells only, so its exceptions list the swept gates and no fill.
      - Sign-off ``frozen`` and ``placement`` of both ECO levels (r09)
 
+
+Release 1.2: 950 MHz speed grade
+--------------------------------
+
+Release 1.2 lays out and signs off release 1.1's function again at a core clock of 1.052 ns (950.6 MHz), on revision B's outline, as the levels ``ucu_slice_b950`` and ``ucu_b950``. The rows G1 to G8 are the findings of the plan's review for the grade (the plan review, section "Release 1.2: 950 MHz speed grade", S1 to S8), with the run that covers each. Run r10 holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``hresetn`` reaches ``u_fabric_reset_sync.meta`` after its 900 ps AHB budget and the fabric tree's arrival, against a bound of one core period. Revision A's final layout had +51.8 ps at 1.176 ns, so about -72 ps at 1.052 ns.
+     - serious
+     - The path was timed at the grade's first global route: -63.5 ps in the functional mode. ``eco/grade950_rtl.patch`` puts an ``hclk`` flop (``hresetn_edge``) ahead of the synchronizer; the core sees the fabric reset one ``hclk`` cycle later, inside the eight-cycle minimum of ``hresetn``. The top's configuration lists the new crossing.
+     - The path classes at the first global route before and after the patch (r10); the locked bench's reset runs and the four-state reset check (``make checks``, REV=b950) on the patched RTL and netlist; sign-off ``crossings`` and ``slack`` on ``ucu_b950``
+   * - G2
+     - Port budgets given as a share of the period would cut the neighbours' side: key inputs at 40% (421 ps) would leave a register file that delivers at 470 ps 49 ps short.
+     - serious
+     - The budgets stay 470, 590, 530 and 900 ps in both modes; the unit's side of each core-clock port takes the whole 124 ps. The grade's file sets only the core period, and the port delays in ``constraints/ucu.sdc`` stay in ps.
+     - Sign-off's port items (``clocks``, ``slack``, ``sdc``) on ``ucu_b950`` against its locked limits (r10)
+   * - G3
+     - A new netlist and tree move the mean insertion that the chip's tree balances to.
+     - serious
+     - The grade has release 1.1's footprint but its own insertion. The integration notes give the grade's mean insertion at SS, TT and FF beside release 1.1's, and say that the chip balances to the grade's views.
+     - ``make checks`` on the grade (flat insertion, skew and port timing against the grade's own mean) and the hand-off Liberty views of ``make handoff-b950`` (r10)
+   * - G4
+     - The plan first asked the flat unit for 64 ps; it needed about 70, and its worst path at 850 MHz runs from the run heads to compaction's pass count, not the T1 loop.
+     - minor
+     - The run record times that class and the T1 loop at the slice's first placement, and gives the flat unit's figure.
+     - Path classes of ``ucu_slice_b950`` (r10), flat timing in ``make checks``
+   * - G5
+     - The scan ports' paths to slice 0 needed revision B's scan-port stage at 850 MHz, and the window shrinks by 74 ps more.
+     - minor
+     - The grade's top keeps that stage (``flow/ucu_b950.eco.tcl`` takes revision B's settings).
+     - The stage's before and after slacks, and sign-off ``slack`` on ``ucu_b950`` (r10)
+   * - G6
+     - The locked bench's files and period were not named.
+     - minor
+     - The grade runs release 1.0's ``tb/`` files through release 1.1's ``eco/tb.patch``, unchanged, and sign-off passes ``+period_ns`` from the design description's first clock (1.052 ns).
+     - Sign-off ``lock`` and ``bench`` on both grade levels (r10)
+   * - G7
+     - B's slice was at about 66% of its core against the floorplan check's 68%, so its cells could grow only about 5% in area.
+     - minor
+     - The run record gives the slice's utilization after synthesis, placement, repair and fill.
+     - Floorplan check on each stage's DEF (r10)
+   * - G8
+     - Budgets given as a share in both modes would ask 4 to 5 ns in scan shift.
+     - minor
+     - The budgets are in ps in both modes; only the scan ports keep 40% of the period, as the limits give them.
+     - Sign-off's port items in the shift mode on ``ucu_b950`` (r10)
+   * - G9
+     - The flow's one view leaves the test pins free. At 1.052 ns it timed ``scan_en``'s setup across the die and the reset bypass behind ``test_mode``, paths that no mode has; they missed by up to 200 ps and took all of the tree stage's repair, which left functional paths missing.
+     - serious
+     - ``constraints/ucu_flow.sdc``, read by the grade top's flow only, holds ``test_mode`` at 0 and leaves ``scan_en``'s setup untimed; its hold stays timed, and the shift mode times its setup at 10 ns.
+     - The tree stage's repair log and the path classes before and after (r10); sign-off ``slack`` in both modes on ``ucu_b950``
