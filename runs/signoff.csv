@@ -81,3 +81,16 @@ ucu_slice_b,setup_slack_ns,0.06034
 ucu_slice_b,synth_cells,21858
 ucu_slice_b,timed_endpoints,28426
 ucu_slice_b,wire_length_um,207405
+ucu_slice_b950,bench_vectors_per_cycle,1
+ucu_slice_b950,cell_area_um2,4326.43
+ucu_slice_b950,core_area_um2,10077.7
+ucu_slice_b950,die_area_um2,10672.6
+ucu_slice_b950,excepted_endpoints,0
+ucu_slice_b950,exceptions,3
+ucu_slice_b950,hold_slack_ns,0.008957
+ucu_slice_b950,period_ns,1.052
+ucu_slice_b950,power_mw,79.5367
+ucu_slice_b950,setup_slack_ns,0.075105
+ucu_slice_b950,synth_cells,21784
+ucu_slice_b950,timed_endpoints,28426
+ucu_slice_b950,wire_length_um,190082
