@@ -18,7 +18,7 @@ export THREADS
 BUILD := build/flow
 
 .PHONY: all ci synth slice-synth top-synth slice-place top-place slice-views slice-check top-check \
-        slice-place-check top-place-check check-selftest slice-equiv slice-bench top-bench eco1-bench \
+        slice-place-check top-place-check check-selftest slice-equiv slice-bench top-bench eco1-bench grade-bench \
         slice-early top-early slice-b-early top-b-early slice-b-views versions clean FORCE
 
 all: slice-place top-place
@@ -310,6 +310,8 @@ top-bench:
 	$(call signoff_run,ucu,ucu_bench) --only lock,design,bench,coverage,mutants
 eco1-bench: eco1-sources
 	$(call signoff_run,ucu_eco1,ucu_eco1_bench) --only lock,design,bench
+grade-bench: eco1-sources grade-sources
+	$(call signoff_run,ucu_b950,ucu_b950_bench) --only lock,design,bench
 
 slice-early: $(BUILD)/ucu_slice/3_2_detail_place.def
 	$(call signoff_run,ucu_slice,ucu_slice_early) --early $<
@@ -324,7 +326,7 @@ top-b-early: $(BUILD)/ucu/3_2_detail_place.def
 # and the lanes run side by side. Steps that build the same files must
 # share a lane, since their stamps would race. A failed step does not stop
 # the others, and a step after it that needs its result fails in turn.
-CI_LANES := slice-bench top-bench eco1-bench \
+CI_LANES := slice-bench top-bench "eco1-bench grade-bench" \
   "slice-global slice-detail slice-equiv slice-early slice-b-early slice-place-check check-selftest \
    top-detail top-early top-b-early top-place-check"
 

@@ -24,12 +24,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset pin asserts asynchronously at the first two stages of its synchronizer in each clock domain"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-to = ["u_fabric_reset_sync.*"]
-reason = "the fabric reset is synchronous to hclk and reaches the core domain through a two-flop synchronizer, to hold the handshake idle; in the hclk domain it is the registers' own synchronous reset, timed as an AHB input"
-
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -70,16 +70,19 @@ The required tools are the sign-off command `signoff`, which is the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL, the slice's flow with its equivalence proof, early sign-off of every level, and the floorplan check |
-| `make signoff` | Rebuilds every level of both revisions to GDS, release 1.1's ECO levels included, runs the sign-off command on each and B's 1.1 frozen check against A's, then `make checks`; `SIGNOFF_FLAGS=--record` records the figures |
-| `make checks` | The project's own checks on the final layouts of both revisions and both releases (`REV=a`, `b`, `a_eco1` or `b_eco1` for one): flat timing with insertion and skew, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparison of B against A |
+| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL and on the grade's RTL at 1.052 ns, the slice's flow with its equivalence proof, early sign-off of every level, and the floorplan check |
+| `make signoff RELEASE=1.2` | Signs off one release: rebuilds its levels to GDS, runs the sign-off command on each, then `make checks` on its revisions; `RELEASE=1.0` (four levels), `1.1` (release 1.0's slices again, both ECO tops and B's 1.1 frozen check against A's), `1.2` (the 950 MHz grade, then `make check-releases`) or `all`; the default is 1.2. `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars |
+| `make checks` | The project's own checks on the final layouts of every revision and release (`REV=a`, `b`, `a_eco1`, `b_eco1` or `b950` for one): flat timing with insertion and skew, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparisons (B against A, the grade against B) |
+| `make check-releases` | Rebuilds releases 1.0 and 1.1 and compares their final DEF, GDS and netlist with the checksums of release 1.1's release run (`runs/releases_1_0_1_1.sha256`) |
+| `make grade`, `make ucu_slice_b950-equiv`, `make ucu_b950-equiv` | Release 1.2's two levels to GDS, with the slice's views, and the proof of each final netlist against the grade's RTL |
+| `make path-classes CLASS_LEVEL=ucu_b950 CLASS_STAGE=3_2_detail_place CLASS_MODE=func` | The worst setup path of each class that the grade's plan names, at one stage |
 | `make slice-final`, `make top-final`, `make slice-b-final`, `make top-b-final` | Synthesis and layout of one level to its final database and GDS |
-| `make handoff` | The hand-off views of both revisions and both releases (doc/integration.rst, Views) |
+| `make handoff` | The hand-off views of both revisions and all three releases (doc/integration.rst, Views; `make handoff-b950` for the grade) |
 | `make eco1`, `make ucu_eco1-equiv`, `make ucu_b_eco1-equiv` | Release 1.1's ECO on both routed tops, and the proof of each against the patched RTL |
 | `make drc-seeds`, `make report-drc` | Further DRC draws on every final GDS, and the windows that all draws covered |
 | `make report-cells` | Placed cells of each level by class |
 | `make sim` | Every testbench run in the simulator |
-| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`) |
+| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`, `ucu_slice_b950`, `ucu_b950`) |
 
 The tools behind each step, with their versions, are listed in `tools/README.rst`.
 
@@ -99,4 +102,4 @@ The tools behind each step, with their versions, are listed in `tools/README.rst
 | `tests/` | Benches of the own checks (scan shift, four-state reset) |
 | `doc/` | The plan, the interface specification, the review table and integration notes |
 | `runs/` | Run table, run records, sign-off excerpts and layout pictures |
-| `eco/` | Release 1.1's RTL and testbench patches and the make rules of its ECO |
+| `eco/` | Release 1.1's RTL and testbench patches and the make rules of its ECO, and release 1.2's RTL patch |
