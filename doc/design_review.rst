@@ -238,3 +238,13 @@ Release 1.2 lays out and signs off release 1.1's function again at a core clock 
      - serious
      - ``constraints/ucu_flow.sdc``, read by the grade top's flow only, holds ``test_mode`` at 0 and leaves ``scan_en``'s setup untimed; its hold stays timed, and the shift mode times its setup at 10 ns.
      - The tree stage's repair log and the path classes before and after (r10); sign-off ``slack`` in both modes on ``ucu_b950``
+   * - G10
+     - At 1.052 ns the tree stage's repair took ``res_ready``'s port buffer out to gain its delay, which left the port on logic; the grade top's first whole sign-off failed its electrical port-buffer item.
+     - minor
+     - The tree stage marks every port buffer do-not-touch where the level's settings ask (``keep_port_buffers``), and the grade top asks; releases 1.0 and 1.1 do not, so their stages run as before.
+     - Sign-off ``electrical`` on ``ucu_b950`` (r10)
+   * - G11
+     - Release 1.0's crossing entry for ``hresetn`` straight into the core's synchronizer matches nothing once the grade registers ``hresetn`` first, and sign-off's ``crossings`` fails an entry that matches nothing.
+     - minor
+     - That entry moves into ``signoff/ucu_fabric_reset.toml``, which only the release 1.0 and 1.1 tops include; the grade lists the crossing from ``hresetn_edge``.
+     - Sign-off ``crossings`` on ``ucu_b950`` (r10)

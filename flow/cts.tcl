@@ -89,28 +89,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $idle port buffers without loads taken out"
 
-# Where the level's settings ask, the port buffers stay through every later
-# repair, which may otherwise take one out to gain its delay and leave the
-# port on logic
-if {[info exists keep_port_buffers] && $keep_port_buffers} {
-  set kept 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set outward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-      if {$outward && [string match BUF* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        incr kept
-      }
-    }
-  }
-  puts "cts: $kept port buffers kept through repair"
-}
-
 # Key input buffers
 # Input hold counts from the early clock arrival at the reference register
 # and ends at the late arrival at the capturing one. With 5% derates on a
@@ -135,6 +113,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "cts: $delayed input buffers turned to delay cells"
+
+# Where the level's settings ask, the port buffers stay through every later
+# repair, which may otherwise take one out to gain its delay and leave the
+# port on logic
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set outward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$outward && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "cts: $kept port buffers kept through repair"
+}
 detailed_placement
 
 proc centre_of {box} {
