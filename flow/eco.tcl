@@ -113,6 +113,11 @@ foreach port $eco_port_paths {
   lassign [port_path $port] buffers end_pin
   set names [lmap inst $buffers {$inst getName}]
   if {[llength $names]} {
+    # A kept port buffer among them (keep_port_buffers) is replaced too:
+    # the new chain's first buffer stands between the port and the logic
+    foreach inst $buffers {
+      $inst setDoNotTouch 0
+    }
     remove_buffers $names
   }
   set bterm [$block findBTerm $port]
