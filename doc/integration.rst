@@ -127,3 +127,44 @@ Release 1.1 puts each slice's spill word count into its end marker: on a beat wi
 
 The insertion at TT and FF of release 1.1 is 237.3 to 335.4 ps and 185.3 to 269.9 ps in A, and 257.8 to 366.1 ps and 199.8 to 298.9 ps in B. ``hclk`` is unchanged. The latest sinks of release 1.1 are the new counter flops (run r09). The chip's tree and the integration of the views otherwise follow the sections above.
 
+
+Release 1.2: 950 MHz grade on revision B
+----------------------------------------
+
+Release 1.2 is release 1.1's function laid out again for a core clock of 1.052 ns (950.6 MHz), on revision B's outline (the plan, section "Release 1.2"). It has release 1.1's footprint on B: the outline, every pin and every port are those of ``ucu_b_eco1`` (``make check-pins`` and sign-off ``frozen``), so the chip's floorplan and routing stay as they are. Its netlist and clock tree are new, so its insertion is its own, and the chip's tree balances to the grade's timing views, not to release 1.1's. ``make handoff-b950`` builds its views in ``build/handoff/b950/``: GDS, LEF, the netlist, Liberty at SS, TT and FF with the insertion on each clock pin, SPEF, and the constraints of each mode, which begin with ``constraints/grade_950.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1, B (``ucu_b_eco1``)
+     - Release 1.2 (``ucu_b950``)
+   * - ``clk`` period
+     - 1.176 ns (850 MHz)
+     - 1.052 ns (950.6 MHz); ``hclk`` 2.0 ns and scan shift 10 ns as before
+   * - Port budgets
+     - 470 / 590 / 530 / 900 ps, scan ports 40% of the period
+     - unchanged in ps, in both modes; scan ports 40% of 1.052 ns
+   * - ``hresetn`` to the core
+     - two ``clk`` flops
+     - an ``hclk`` flop at the east edge, then two ``clk`` flops: the core leaves the fabric reset one ``hclk`` cycle later, inside the eight-cycle minimum
+   * - ``clk`` insertion at SS (views)
+     - 356.3 to 487.5 ps
+     - 338.4 to 459.2 ps
+   * - ``clk`` insertion at TT (views)
+     - 257.8 to 366.1 ps
+     - 248.1 to 333.5 ps
+   * - ``clk`` insertion at FF (views)
+     - 199.8 to 298.9 ps
+     - 195.1 to 261.1 ps
+   * - Mean ``clk`` arrival at the top's registers, SS and FF
+     - 435.9 and 248.1 ps
+     - 422.1 and 238.3 ps
+   * - ``hclk`` insertion at SS (views)
+     - 67.8 to 80.3 ps
+     - 58.9 to 70.7 ps
+   * - Power at the workload, drop
+     - 310.7 mW, drop 1.72% VDD / 1.92% VSS
+     - 348.6 mW (+12.2%), drop 1.93% VDD / 2.15% VSS, against 2.5%
+
+The insertion ranges are ``report_clock_latency`` in each view's session of ``make handoff`` (earliest to latest, rising edge), and the mean arrivals are the final stage's report ``clock_mean.txt`` of the top (run r10). The mean at TT was not computed; the TT view carries the grade's insertion for the chip's balancing at that corner.

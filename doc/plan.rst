@@ -312,3 +312,17 @@ Hold repair at the top
 Most of the top's hold cells lie on paths into the 2,132 staging registers. Of these, 2,120 hold the two entries of 265 bits (256 key bits, 8 mask bits and the last flag) for each slice, and the other 12 are valid and ready flags. The flat unit counts the key inputs' budgets from its reference register, the register nearest the mean over all the unit's registers. At FF that register is clocked 20 ps earlier than the reference register of the top alone (225.4 against 245.1 ps), because the top's trunk is wire-bound and scales less between corners than the slices' trees. With the constraints' 8 ps of hold uncertainty and a repair margin of 18 ps on all paths, the flat unit missed input hold at FF by 5.3 ps. The top's layout settings therefore give the staging registers a hold uncertainty of 28 ps in the flow, which is the constraints' 8 ps and 20 ps more. The hold margin is 10 ps, and hold repair may use the kit's delay cells. The uncertainty applies to all paths that end at a staging register, from the key inputs and from the skid buffers' registers alike. On the development layout this setting gave 6,062 hold cells, 3,037 more than a margin of 18 ps everywhere, and a flat hold of +3.7 ps at FF (the run record of revision A's closure, Hold padding at the key inputs).
 
 The final layouts have 6,435 hold cells at the top in A and 7,178 in B, and the flat unit meets hold at FF by +7.4 ps in A and +9.0 ps in B (the run record of revision B's closure, Own checks of both revisions).
+
+Release 1.2: 950 MHz grade
+--------------------------
+
+Release 1.2 is release 1.1's function laid out and signed off again for a core clock of 1.052 ns (950.6 MHz), on revision B's outline, as the levels ``ucu_slice_b950`` and ``ucu_b950``. Its targets are the requirements' with the grade's clock (the implementation plan, section "Release 1.2"): setup at SS, 0.63 V, 100 C with 5% OCV and hold at FF, uncertainty 35 and 8 ps; ``hclk`` 2.0 ns and scan shift 10 ns; port budgets of 470, 590, 530 and 900 ps in both modes and 40% of the period on the scan ports; the asynchronous reset and the crossings bounded by 1.052 ns; flat insertion at most 600 ps with a skew within 100 ps; SLVT at most 32% of cells; drop within 0.5% in the slice and 2.5% at the top with each SRAM at 3.4 mW; one vector per slice per cycle, and at most 18 cycles of latency.
+
+Settings. The grade's file ``constraints/grade_950.sdc`` sets the core period, which the level and mode constraints read before their own lines; it also bounds the reset and the crossings. The layout settings are revision B's, with each level's chains stitched by its own placement (``flow/ucu_slice_b950.cfg.tcl``, ``flow/ucu_b950.cfg.tcl``), and the top keeps revision B's scan-port stage. Both levels are synthesized again from the patched RTL at 1.052 ns with release 1.0's synthesis settings, which mix all three Vt flavours; repair may use all three within the cap.
+
+Where the time came from (run r10):
+
+- The slice needed no change. Synthesized at 1.052 ns it placed at +34.8 ps, its worst path from the run heads to compaction's pass count, and its T1 loop at +103.2 ps. The new synthesis and repair took its LVT and SLVT share at placement from 6.6% and 5.3% to 8.1% and 7.1%, and its utilization rose by less than one point (see r10).
+- At the top, the first placement and global route met every path class in the functional mode but two: ``hresetn`` into the core's reset synchronizer (-63.5 ps), which the plan had foreseen, and the scan ports before the scan-port stage. The first got the planned ``hclk`` flop at the east edge as an RTL patch (``eco/grade950_rtl.patch``).
+- The flow's one view, with the test pins free, timed ``scan_en``'s setup at the core period and the reset bypass behind ``test_mode``. Those paths exist in no mode, missed by up to 200 ps, and took all of the tree stage's repair. A file of the flow's own (``constraints/ucu_flow.sdc``) holds ``test_mode`` at 0 and leaves ``scan_en``'s setup to the shift mode. The top then came out of global route at +35.2 ps in the flow.
+- The top's first whole sign-off then failed two items. The tree stage's repair had taken ``res_ready``'s port buffer out to gain its delay; the grade top's settings now keep every port buffer through repair (``keep_port_buffers``), which costs ``res_ready`` its buffer's delay and leaves it the top's closest path. The crossing entry for ``hresetn`` straight into the synchronizer matched nothing once the patch was in, and only the release 1.0 and 1.1 tops keep it.

@@ -206,7 +206,27 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - 0 judged
      - 36,150
      - 4,588
+   * - r10
+     - ``ucu_slice_b950``
+     - sign-off, PASS (1.052 ns)
+     - +75.1
+     - 0
+     - +9.0
+     - -
+     - 0 judged
+     - 26,395
+     - 4,326
+   * - r10
+     - ``ucu_b950``
+     - sign-off, PASS (1.052 ns)
+     - +28.7
+     - 0
+     - +10.1
+     - -
+     - 0 judged
+     - 37,004
+     - 4,589
 
-Run r09 also records the clean-checkout ``--release`` run of all six levels at commit ``78b48bb``, which rebuilt every level byte for byte and gave the figures above on each.
+Run r10 is release 1.2, the 950 MHz grade, at a core period of 1.052 ns; every other run is at 1.176 ns. Run r09 also records the clean-checkout ``--release`` run of all six levels at commit ``78b48bb``, which rebuilt every level byte for byte and gave the figures above on each.
 
 Sign-off slack (r04 to r09) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.

@@ -27,6 +27,20 @@ ucu_b,setup_slack_ns,0.060843
 ucu_b,synth_cells,15965
 ucu_b,timed_endpoints,24611
 ucu_b,wire_length_um,309889
+ucu_b950,bench_vectors_per_cycle,1
+ucu_b950,cell_area_um2,4589.43
+ucu_b950,core_area_um2,70646.7
+ucu_b950,die_area_um2,71632.5
+ucu_b950,excepted_endpoints,188
+ucu_b950,exceptions,12
+ucu_b950,hold_slack_ns,0.010139
+ucu_b950,max_delays_ns,1.052
+ucu_b950,period_ns,1.052
+ucu_b950,power_mw,348.582
+ucu_b950,setup_slack_ns,0.028725
+ucu_b950,synth_cells,16785
+ucu_b950,timed_endpoints,24871
+ucu_b950,wire_length_um,287094
 ucu_b_eco1,bench_vectors_per_cycle,1
 ucu_b_eco1,cell_area_um2,4588.14
 ucu_b_eco1,core_area_um2,70646.7

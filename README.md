@@ -1,10 +1,27 @@
 # Pointer-UCU
 
-Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north.
+Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north. Release 1.2 adds a speed grade at 950 MHz on revision B's outline, with release 1.1's function and footprint.
 
 ![Routed unit, revision A](runs/img/ucu_route_small.png)
 
 ## Status
+
+**Release 1.2: a 950 MHz speed grade on revision B's outline, signed off at both levels.** Release 1.2 is release 1.1's function laid out again for a core clock of 1.052 ns (950.6 MHz), with release 1.1's footprint on B, as `ucu_slice_b950` and `ucu_b950` (doc/plan.rst, Release 1.2). Both levels are synthesized again from the patched RTL at 1.052 ns and laid out with B's flow, the scan-port stage included. One RTL change, `eco/grade950_rtl.patch`, registers `hresetn` on `hclk` before the core's reset synchronizer, since that path missed the core-period bound by 63.5 ps at the first global route; the locked testbench passes on it unchanged. The top's flow reads one file of its own, `constraints/ucu_flow.sdc`, so that its repair is not spent on `scan_en` and reset-bypass paths that no mode has. Both give SIGNOFF PASS with `--record` (28 checks at the slice, 30 at the top; run r10), the flat unit meets 1.052 ns in both modes, and `make checks` and the pin comparisons pass on the grade. Releases 1.0 and 1.1 still build byte for byte (`make check-releases`, against the checksums of r09). A fresh clone with an empty build folder rebuilt every level byte for byte as the development build; the clean-checkout `--release` run of the grade was not run (r10, Clean-checkout release run).
+
+| Target (release 1.2) | Limit | `ucu_slice_b950` / `ucu_b950` | Run |
+|---|---|---|---|
+| Core clock 950 MHz at SS (1.052 ns), setup and hold | met | slice +75.1 / +9.0 ps, top +28.7 / +10.1 ps (sign-off); flat +32.8 ps SS, +8.5 ps FF | r10 |
+| Port budgets | 470 / 590 / 530 / 900 ps, scan 40% | sign-off port items pass in both modes | r10 |
+| Reset and crossings | within 1.052 ns | sign-off `slack` and `crossings` pass; `hresetn` now ends at an `hclk` flop (+743.4 ps) | r10 |
+| Insertion delay, clk | at most 600 ps | 487.0 ps (flat, SS) | r10 |
+| Clock skew | at most 100 ps | 77.3 ps (flat, SS) | r10 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.26% VDD / 0.33% VSS, top 1.93% / 2.15% | r10 |
+| Power at the workload | - | slice 79.5 mW, top 348.6 mW (release 1.1 on B: 310.7 mW) | r10 |
+| SLVT share of cells | at most 32% | slice 7.5%, top 5.1%, unit 6.8% | r10 |
+| Slice utilization | at most 68% | 56.3% after synthesis, 63.2% placed, 65.3% after the tree, 65.7% final | r10 |
+| Footprint | `ucu_b_eco1`'s | pins identical on all four edges (`make check-pins`), sign-off `frozen` (pins, outline, ports) | r10 |
+| Throughput, latency | 1 vector per slice per cycle, 18 cycles | 1.000 (`bench_vectors_per_cycle`); the locked bench passes at 1.052 ns | r10 |
+| Placed cells | - | 155,496 (4 x 28,148 + 42,904) | r10 |
 
 **Release 1.0: both revisions are signed off at both levels.** Every level gives SIGNOFF PASS on its final layout with its figures recorded (runs r07 and r08), and the project's own checks pass on both revisions: flat timing in both modes, insertion and skew, Vt mix, floorplan, scan flush, four-state reset and the pin comparison of B against A. Revision B's top reached that after an ECO on its routed database that buffers the scan ports' paths to slice 0 again, and after the drop analysis was given each bump pad's three M9 straps (r08). From a clean checkout of commit `5587458`, `make signoff` with `--release` rebuilt all four levels byte for byte as the development build, gave SIGNOFF PASS on each (29, 30, 30 and 31 checks passed), matched every recorded figure and passed `make checks`, in 2 h 16 min (r08). The run's own summary step still exited with an error, because it compared each verdict line whole; that is fixed, and release 1.1's clean-checkout run, which signed off release 1.0's four levels again, exited 0 (r09). The RTL is frozen at commit `828fd06`. The runs behind every figure are in `runs/` (table in `runs/runs.rst`); the full-size layout pictures are in `runs/img/`.
 
@@ -56,6 +73,8 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
+- Release 1.2: both grade levels ran every sign-off check with `--record` (r10). The clean-checkout `--release` run of the grade was not run: after the top's first whole run failed two items and its second was spoilt by a rebuild of the grade's sources while it ran, the third took the session's last hour. A fresh clone built every level byte for byte as the development build (r10). The grade's DRC was judged only by the whole runs' draws: 90 of 126 windows of `ucu_slice_b950` and 592 of 741 of `ucu_b950` are unjudged. The mean clock arrival at TT was not computed. Releases 1.0 and 1.1 were not signed off again; their configurations changed only by splitting included files, and their layouts build byte for byte.
+- Release 1.2's flow reads `constraints/ucu_flow.sdc` at the top only, which holds `test_mode` at 0 and leaves `scan_en`'s setup untimed in the flow; no sign-off mode or hand-off view reads it, and the shift mode times `scan_en` at 10 ns.
 - Every sign-off check ran in full on all four levels of release 1.0, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08), and on both ECO levels of release 1.1 with `--record` (r09). All six levels ran again with `--release` from a clean checkout of release 1.1 (r09).
 - The DRC deck judges about a fifth of a die's 10 um windows in one draw, favouring those with more wires. Further draws (`make drc-seeds`) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together. Still unjudged: 53 of 140 windows of `ucu_slice` and 36 of 126 of `ucu_slice_b` (whole run and seeds 2 to 6, r09), 480 of 798 of `ucu_eco1` and 447 of 741 of `ucu_b_eco1` (whole run and seeds 2 to 4, r09), and 570 of 798 of `ucu` and 528 of 741 of `ucu_b` (r08). A slice draw takes 12 to 20 minutes and a top draw 36 to 72 minutes, with 8 to 4 threads beside other runs. Each new seed adds fewer new windows (7 or 8 for a slice and about 40 for a top by the last seeds), so the rest were not drawn.
 - Release 1.0's testbench reaches a count of 2^31 - 1 by preloading one table entry through the register file's model, in an extra bench (`[[extra_bench]]`), since the main bench has its twelve runs and may not reach into the design. The extra bench counts for coverage and mutants but not at a release; release 1.1's marker runs stand there too.
