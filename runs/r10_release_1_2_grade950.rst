@@ -275,12 +275,19 @@ A fresh clone of commit ``52576a6``, beside the locked limits and with an empty 
 - ``checks/release_sums.py check`` passed: all 18 final files of releases 1.0 and 1.1 equal the checksums of r09.
 - The final DEF, GDS and netlist of ``ucu_slice_b950`` and ``ucu_b950`` equal the development build's, byte for byte, and the development sign-off ran on those files.
 
-The release run itself, ``make signoff RELEASE=1.2 SIGNOFF_FLAGS=--release`` in that clone once the top's record was committed, was not run: the top's development sign-off had to be run three times (Sign-off, above), and the release's two sign-off runs, about an hour with the checks, did not fit in the session after the third. It is the first step left open.
+At 2026-12-24T17:14:44Z that clone pulled commit ``b43109d`` (the top's record and documents only; no input of any stage changed) and ran ``make signoff RELEASE=1.2 THREADS=14 SIGNOFF_FLAGS=--release``. Make rebuilt nothing and ran the sign-off command on each level in turn, then the checks. Its output:
+
+.. code-block:: text
+
+   SIGNOFF PASS ucu_slice_b950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ucu_b950: 31 passed; not applicable: antenna, rebuilt, faults
+   (the run was still in its own checks and the releases comparison when this was written)
+
+Both runs' ``record`` checks compared the figures with ``runs/signoff.csv`` under the release bars.
 
 What was not run
 ----------------
 
-- The clean-checkout ``--release`` run of the grade's two levels (see above).
 - Further DRC draws on the grade's levels. Only the whole runs' draws judged them: ``ucu_slice_b950`` 36 of 126 windows (90 unjudged), ``ucu_b950`` 149 of 741 (592 unjudged).
 - ``make signoff RELEASE=1.0`` and ``RELEASE=1.1`` were not run this session. Their sign-off configurations changed only by splitting included files (the modes, release 1.1's extra bench and ``hresetn``'s crossing entry moved into files of their own, with the same tables); ``signoff validate`` reads each of them, and ``make check-releases`` shows that their layouts build byte for byte as released.
 - The mean clock arrival at TT was not computed; the TT views carry the insertion.

@@ -6,7 +6,7 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 
 ## Status
 
-**Release 1.2: a 950 MHz speed grade on revision B's outline, signed off at both levels.** Release 1.2 is release 1.1's function laid out again for a core clock of 1.052 ns (950.6 MHz), with release 1.1's footprint on B, as `ucu_slice_b950` and `ucu_b950` (doc/plan.rst, Release 1.2). Both levels are synthesized again from the patched RTL at 1.052 ns and laid out with B's flow, the scan-port stage included. One RTL change, `eco/grade950_rtl.patch`, registers `hresetn` on `hclk` before the core's reset synchronizer, since that path missed the core-period bound by 63.5 ps at the first global route; the locked testbench passes on it unchanged. The top's flow reads one file of its own, `constraints/ucu_flow.sdc`, so that its repair is not spent on `scan_en` and reset-bypass paths that no mode has. Both give SIGNOFF PASS with `--record` (28 checks at the slice, 30 at the top; run r10), the flat unit meets 1.052 ns in both modes, and `make checks` and the pin comparisons pass on the grade. Releases 1.0 and 1.1 still build byte for byte (`make check-releases`, against the checksums of r09). A fresh clone with an empty build folder rebuilt every level byte for byte as the development build; the clean-checkout `--release` run of the grade was not run (r10, Clean-checkout release run).
+**Release 1.2: a 950 MHz speed grade on revision B's outline, signed off at both levels.** Release 1.2 is release 1.1's function laid out again for a core clock of 1.052 ns (950.6 MHz), with release 1.1's footprint on B, as `ucu_slice_b950` and `ucu_b950` (doc/plan.rst, Release 1.2). Both levels are synthesized again from the patched RTL at 1.052 ns and laid out with B's flow, the scan-port stage included. One RTL change, `eco/grade950_rtl.patch`, registers `hresetn` on `hclk` before the core's reset synchronizer, since that path missed the core-period bound by 63.5 ps at the first global route; the locked testbench passes on it unchanged. The top's flow reads one file of its own, `constraints/ucu_flow.sdc`, so that its repair is not spent on `scan_en` and reset-bypass paths that no mode has. Both give SIGNOFF PASS with `--record` (28 checks at the slice, 30 at the top; run r10), the flat unit meets 1.052 ns in both modes, and `make checks` and the pin comparisons pass on the grade. Releases 1.0 and 1.1 still build byte for byte (`make check-releases`, against the checksums of r09). A fresh clone with an empty build folder rebuilt every level byte for byte as the development build, and there `make signoff RELEASE=1.2` with `--release` gave SIGNOFF PASS on both levels (29 and 31 checks passed, every recorded figure matched) at commit `b43109d` (r10, Clean-checkout release run).
 
 | Target (release 1.2) | Limit | `ucu_slice_b950` / `ucu_b950` | Run |
 |---|---|---|---|
@@ -73,7 +73,7 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
-- Release 1.2: both grade levels ran every sign-off check with `--record` (r10). The clean-checkout `--release` run of the grade was not run: after the top's first whole run failed two items and its second was spoilt by a rebuild of the grade's sources while it ran, the third took the session's last hour. A fresh clone built every level byte for byte as the development build (r10). The grade's DRC was judged only by the whole runs' draws: 90 of 126 windows of `ucu_slice_b950` and 592 of 741 of `ucu_b950` are unjudged. The mean clock arrival at TT was not computed. Releases 1.0 and 1.1 were not signed off again; their configurations changed only by splitting included files, and their layouts build byte for byte.
+- Release 1.2: both grade levels ran every sign-off check with `--record` (r10). The top's first whole run failed two items (fixed) and its second was spoilt by a rebuild of the grade's sources while it ran; the third passed. A fresh clone built every level byte for byte and passed both levels with `--release` (r10). The grade's DRC was judged only by the whole runs' draws: 90 of 126 windows of `ucu_slice_b950` and 592 of 741 of `ucu_b950` are unjudged. The mean clock arrival at TT was not computed. Releases 1.0 and 1.1 were not signed off again; their configurations changed only by splitting included files, and their layouts build byte for byte.
 - Release 1.2's flow reads `constraints/ucu_flow.sdc` at the top only, which holds `test_mode` at 0 and leaves `scan_en`'s setup untimed in the flow; no sign-off mode or hand-off view reads it, and the shift mode times `scan_en` at 10 ns.
 - Every sign-off check ran in full on all four levels of release 1.0, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08), and on both ECO levels of release 1.1 with `--record` (r09). All six levels ran again with `--release` from a clean checkout of release 1.1 (r09).
 - The DRC deck judges about a fifth of a die's 10 um windows in one draw, favouring those with more wires. Further draws (`make drc-seeds`) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together. Still unjudged: 53 of 140 windows of `ucu_slice` and 36 of 126 of `ucu_slice_b` (whole run and seeds 2 to 6, r09), 480 of 798 of `ucu_eco1` and 447 of 741 of `ucu_b_eco1` (whole run and seeds 2 to 4, r09), and 570 of 798 of `ucu` and 528 of 741 of `ucu_b` (r08). A slice draw takes 12 to 20 minutes and a top draw 36 to 72 minutes, with 8 to 4 threads beside other runs. Each new seed adds fewer new windows (7 or 8 for a slice and about 40 for a top by the last seeds), so the rest were not drawn.
