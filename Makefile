@@ -554,23 +554,29 @@ path-classes:
 	$(call layout_run,checks/path_classes.tcl,$(BUILD)/$(CLASS_LEVEL)/logs/$(class_name).log)
 	@cat $(BUILD)/$(CLASS_LEVEL)/reports/$(class_name).txt
 
-# Releases 1.0 and 1.1 still build byte for byte: their six levels are
-# rebuilt, and the final DEF, GDS and netlist of each are compared with the
-# checksums of release 1.1's clean-checkout release run (run r09). The
-# self-test alters one recorded checksum, which the comparison must reject.
-RELEASE_SUMS := runs/releases_1_0_1_1.sha256
+# Releases 1.0, 1.1 and 1.2 still build byte for byte: their eight levels
+# are rebuilt, and the final DEF, GDS and netlist of each are compared with
+# the checksums of the clean-checkout release runs that built them (runs r09
+# and r10). The self-test alters one recorded checksum in each file, which
+# the comparison must reject.
+RELEASE_SUMS := runs/releases_1_0_1_1.sha256 runs/release_1_2.sha256
 .PHONY: check-releases check-releases-selftest
-check-releases: $(release_builds_1.1)
-	python3 checks/release_sums.py check --flow $(BUILD) --sums $(RELEASE_SUMS)
+check-releases: $(release_builds_1.1) $(release_builds_1.2)
+	@status=0; for sums in $(RELEASE_SUMS); do \
+	  python3 checks/release_sums.py check --flow $(BUILD) --sums $$sums || status=1; \
+	done; exit $$status
 
 check-releases-selftest:
 	@mkdir -p build/selftest
-	awk '!/^#/ && !done { $$1 = substr($$1, 1, 63) (substr($$1, 64) == "0" ? "1" : "0"); done = 1 } { print }' \
-	  OFS='  ' $(RELEASE_SUMS) > build/selftest/release_sums_altered.sha256
-	if python3 checks/release_sums.py check --flow $(BUILD) --sums build/selftest/release_sums_altered.sha256 \
-	  > build/selftest/release_sums_altered.txt; then echo "the comparison passed an altered checksum"; false; fi
-	grep '^FAIL ' build/selftest/release_sums_altered.txt
-	@echo "the comparison rejected the altered checksum, as it must"
+	@for sums in $(RELEASE_SUMS); do \
+	  altered=build/selftest/$$(basename $$sums .sha256)_altered.sha256; \
+	  awk '!/^#/ && !done { $$1 = substr($$1, 1, 63) (substr($$1, 64) == "0" ? "1" : "0"); done = 1 } { print }' \
+	    OFS='  ' $$sums > $$altered; \
+	  if python3 checks/release_sums.py check --flow $(BUILD) --sums $$altered > $${altered%.sha256}.txt; then \
+	    echo "the comparison passed an altered checksum in $$sums"; exit 1; fi; \
+	  grep '^FAIL ' $${altered%.sha256}.txt; \
+	  echo "the comparison rejected the altered checksum in $$sums, as it must"; \
+	done
 
 versions:
 	@$(tool_versions)

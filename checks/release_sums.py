@@ -67,7 +67,7 @@ def check(args):
             continue
         actual = digest(path)
         if actual != expected:
-            print(f"FAIL {name}: {actual[:16]} against the recorded {expected[:16]}")
+            print(f"FAIL {name}: {actual} against the recorded {expected}")
             failed += 1
         else:
             print(f"same {name}")
