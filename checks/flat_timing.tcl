@@ -12,12 +12,17 @@ foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
   read_liberty $lib
 }
 
-# Netlists. Taps and fillers have no Liberty view, so they are read as
-# empty modules.
+# Netlists. Taps, fillers and decap cells have no Liberty view, so they
+# are read as empty modules.
 set physical $out/physical_cells.v
 set file [open $physical w]
-foreach cell {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
-              FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL} {
+set cells {TAPCELL_ASAP7_75t_R}
+foreach flavour {R L SL} {
+  foreach kind {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend cells ${kind}_ASAP7_75t_$flavour
+  }
+}
+foreach cell $cells {
   puts $file "module $cell;\nendmodule"
 }
 close $file

@@ -2,10 +2,13 @@
 
 PINS_FLOW_DIR ?= build/flow
 PINS_CHECK_DIR ?= build/checks
-# Pairs of A's level and B's, release 1.1's top too, and release 1.2's
-# grade against revision B's levels of releases 1.0 and 1.1, whose outline
-# it keeps
-PINS_PAIRS := ucu_slice:ucu_slice_b ucu:ucu_b ucu_eco1:ucu_b_eco1 ucu_slice_b:ucu_slice_b950 ucu_b_eco1:ucu_b950
+# Pairs of A's level and B's, release 1.1's top too, release 1.2's grade
+# against revision B's levels of releases 1.0 and 1.1, whose outline it
+# keeps, and release 1.3's levels against each other and against the
+# footprints that they keep
+PINS_PAIRS := ucu_slice:ucu_slice_b ucu:ucu_b ucu_eco1:ucu_b_eco1 ucu_slice_b:ucu_slice_b950 ucu_b_eco1:ucu_b950 \
+  ucu_slice_spare:ucu_slice_b_spare ucu_spare:ucu_b_spare ucu_slice:ucu_slice_spare ucu_slice_b:ucu_slice_b_spare \
+  ucu_eco1:ucu_spare ucu_b_eco1:ucu_b_spare
 PIN_COMPARE ?= python3 checks/pin_compare.py
 
 .PHONY: check-pins check-pins-selftest

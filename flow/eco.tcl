@@ -160,6 +160,34 @@ foreach port $eco_port_paths {
 }
 global_connect
 
+# Where the rows hold decap fill, the decap cells within a few um of each
+# new buffer make room for it. The fill stage fills what stays free.
+if {[info exists decap_cells]} {
+  set reach_x [expr {3 * $dbu}]
+  set reach_y [expr {round(0.3 * $dbu)}]
+  set decaps [lmap inst [$block getInsts] {
+    expr {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0 ? $inst : [continue]}
+  }]
+  set cleared {}
+  foreach buffer $new_buffers {
+    set box [[$block findInst [get_full_name $buffer]] getBBox]
+    foreach inst $decaps {
+      if {[dict exists $cleared $inst]} {
+        continue
+      }
+      set decap [$inst getBBox]
+      if {[$decap xMax] > [$box xMin] - $reach_x && [$decap xMin] < [$box xMax] + $reach_x
+          && [$decap yMax] > [$box yMin] - $reach_y && [$decap yMin] < [$box yMax] + $reach_y} {
+        dict set cleared $inst 1
+      }
+    }
+  }
+  foreach inst [dict keys $cleared] {
+    odb::dbInst_destroy $inst
+  }
+  puts "eco: [dict size $cleared] decap cells cleared for the new buffers"
+}
+
 # Only the new buffers move while they are legalized
 foreach inst [$block getInsts] {
   if {[dict exists $placement_status $inst] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -1,0 +1,26 @@
+# Spare groups and decap fill of the slice's tapeout databases (lengths in um)
+
+# Groups by region: name, clock, count and the registers that place them.
+# The control logic that late fixes touch most gets groups of its own.
+set spare_regions {
+  {sequencer clk 2 {u_sequencer.* u_spill_merge.*}}
+  {merge clk 1 {u_merge.*}}
+  {compaction clk 1 {u_compact.*}}
+  {router clk 2 {u_router.*}}
+  {table clk 4 {g_bank*.u_bank.*}}
+}
+
+# Reach groups cover the rest. Every logic cell must end within 25 um of a
+# group; the placement aims at 19, which leaves room for the bins' size and
+# for legalization.
+set spare_bin 3
+set spare_radius 19
+set spare_max_groups 24
+
+# Decap cells, largest first, in every flavour for the rows' implant
+set decap_cells {}
+foreach size {10 6 4 2 1} {
+  foreach flavour {R L SL} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,6 @@
+# Slice layout settings, revision B tapeout database (lengths in um)
+source [file dirname [info script]]/ucu_slice_b.cfg.tcl
+source [file dirname [info script]]/slice_spares.cfg.tcl
+
+# Revision A's layout names the groups and gives their regions and clocks
+set spare_names_from_reference 1
