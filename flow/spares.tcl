@@ -50,7 +50,8 @@ if {[info exists spare_names_from_reference] && $spare_names_from_reference} {
 }
 
 # Region groups: the registers of each region in as many clusters as it has
-# groups, each group at the register nearest its cluster's mean
+# groups, each group at the register nearest its cluster's mean. Cells that
+# repair named after a register don't count.
 proc cluster {points count} {
   set sorted [lsort -real -index 0 $points]
   set total [llength $sorted]
@@ -116,6 +117,9 @@ foreach region_name $region_names {
   }
   set members {}
   foreach inst $logic {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
     set name [plain_name $inst]
     foreach pattern [dict get $patterns_of $region_name] {
       if {[string match $pattern $name]} {
@@ -264,7 +268,7 @@ foreach group $groups {
   set place_x [expr {max([$row_box xMin], min($target_x, [$row_box xMax] - $width))}]
   set place_x [expr {[$row_box xMin] + ($place_x - [$row_box xMin]) / $site * $site}]
 
-  set tie_low [odb::dbNet_create $block ${name}_lo]
+  set tie_low [odb::dbNet_create $block ${name}_tie]
   foreach {role cell} $spare_cells {
     set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
     set inst [odb::dbInst_create $block $master ${name}_$role]

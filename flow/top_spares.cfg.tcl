@@ -13,9 +13,9 @@ set spare_regions {
 }
 
 # Reach groups cover the rest, the channels' port buffers among them. Every
-# logic cell must end within 40 um of a group; the placement aims at 32.
+# logic cell must end within 40 um of a group; the placement aims at 30.
 set spare_bin 6
-set spare_radius 32
+set spare_radius 30
 set spare_max_groups 40
 
 # Decap cells, largest first, in every flavour for the rows' implant
