@@ -36,8 +36,12 @@ foreach clock [all_clocks] {
 # Extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
-# Insertion at the registers, as the model carries it
+# Insertion at the registers, as the model carries it, and the mean arrival
+# at this level's own registers
 report_clock_latency -include_internal_latency -digits 1
+dict for {scene pins} [::clock_arrival::sinks $clock_port] {
+  puts [format "views: mean %s arrival at the registers %.1f ps, %s corner" $clock_port [::clock_arrival::mean $pins] $corner]
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_FILE)
 puts "views: $design, $corner corner, propagated clock, extracted wires"
