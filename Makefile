@@ -336,10 +336,16 @@ top-b-early: $(BUILD)/ucu/3_2_detail_place.def
 # the others, and a step after it that needs its result fails in turn.
 CI_LANES := slice-bench top-bench "eco1-bench grade-bench" \
   "slice-global slice-detail slice-equiv slice-early slice-b-early slice-place-check check-selftest \
-   top-detail top-early top-b-early top-place-check"
+   top-detail top-early top-b-early top-place-check spare-ci"
 
 ci:
 	@MAKE="$(MAKE)" bash checks/ci_summary.sh $(CI_LANES)
+
+# Release 1.3's slice database to its final spare report, and the report's
+# self-test on it
+.PHONY: spare-ci
+spare-ci: $(BUILD)/ucu_slice_spare/reports/spares_final.txt
+	$(MAKE) --no-print-directory spare-report-selftest
 
 # The project's own checks, on the final outputs of one revision as they
 # stand (REV=a or REV=b, a_eco1 or b_eco1 for release 1.1's tops, b950 for
