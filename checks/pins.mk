@@ -18,7 +18,7 @@ check-pins:
 	@status=0; \
 	for pair in $(PINS_PAIRS); do \
 	  level=$${pair%%:*}; a=$(PINS_FLOW_DIR)/$$level/6_final.def; b=$(PINS_FLOW_DIR)/$${pair##*:}/6_final.def; \
-	  report=$(PINS_CHECK_DIR)/pins_$${pair##*:}.txt; rm -f $$report; \
+	  report=$(PINS_CHECK_DIR)/pins_$${level}_$${pair##*:}.txt; rm -f $$report; \
 	  if ! test -s $$a || ! test -s $$b; then \
 	    for file in $$a $$b; do test -s $$file || echo "missing input: $$file"; done; \
 	    echo "$$level pins: FAIL (missing input)"; status=1; continue; \
