@@ -34,10 +34,10 @@ $(BUILD)/ucu_b_spare/1_synth.v: $(BUILD)/ucu_spare/1_synth.v
 	cp $< $@
 
 # Layout settings: each revision's own, with the spare groups and the fill
-cfg_files_ucu_slice_spare := flow/ucu_slice_spare.cfg.tcl flow/slice_spares.cfg.tcl $(cfg_files_ucu_slice)
-cfg_files_ucu_slice_b_spare := flow/ucu_slice_b_spare.cfg.tcl flow/slice_spares.cfg.tcl $(cfg_files_ucu_slice_b)
-cfg_files_ucu_spare := flow/ucu_spare.cfg.tcl flow/top_spares.cfg.tcl $(cfg_files_ucu)
-cfg_files_ucu_b_spare := flow/ucu_b_spare.cfg.tcl flow/top_spares.cfg.tcl $(cfg_files_ucu_b)
+cfg_files_ucu_slice_spare := flow/ucu_slice_spare.cfg.tcl flow/slice_spares.cfg.tcl flow/decap.cfg.tcl $(cfg_files_ucu_slice)
+cfg_files_ucu_slice_b_spare := flow/ucu_slice_b_spare.cfg.tcl flow/slice_spares.cfg.tcl flow/decap.cfg.tcl $(cfg_files_ucu_slice_b)
+cfg_files_ucu_spare := flow/ucu_spare.cfg.tcl flow/top_spares.cfg.tcl flow/decap.cfg.tcl $(cfg_files_ucu)
+cfg_files_ucu_b_spare := flow/ucu_b_spare.cfg.tcl flow/top_spares.cfg.tcl flow/decap.cfg.tcl $(cfg_files_ucu_b)
 
 # References. A's slice keeps release 1.0's pins and A's top release 1.1's
 # footprint; B takes pins, chains and spare names from A's layout of the

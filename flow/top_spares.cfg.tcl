@@ -18,10 +18,5 @@ set spare_bin 6
 set spare_radius 30
 set spare_max_groups 40
 
-# Decap cells, largest first, in every flavour for the rows' implant
-set decap_cells {}
-foreach size {10 6 4 2 1} {
-  foreach flavour {R L SL} {
-    lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
-  }
-}
+# Decap cells of the fill
+source [file join [file dirname [info script]] decap.cfg.tcl]
