@@ -171,10 +171,4 @@ close $report
 close $order
 puts [read [open $results/reports/scan_chains.txt]]
 
-estimate_parasitics -placement
-report_stage_timing
-
-check_macros
-check_supplies
-check_endpoints
-save_stage
+close_placement_stage

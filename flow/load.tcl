@@ -77,6 +77,17 @@ proc report_stage_timing {} {
   puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps" $stage $worst $total]
 }
 
+# The end of a placement stage: timing on estimated wires, then the gates,
+# then the database
+proc close_placement_stage {} {
+  estimate_parasitics -placement
+  report_stage_timing
+  check_macros
+  check_supplies
+  check_endpoints
+  save_stage
+}
+
 # Gates
 
 proc check_endpoints {} {

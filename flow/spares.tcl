@@ -318,9 +318,4 @@ foreach group $groups {
 }
 puts [format "spares: %d groups of %d cells placed, widest group %.1f um" [llength $groups] [expr {[llength $spare_cells] / 2}] $spread]
 
-estimate_parasitics -placement
-report_stage_timing
-check_macros
-check_supplies
-check_endpoints
-save_stage
+close_placement_stage
