@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. The rows marked L1 to L6 are faults that the layout runs found. The rows marked E1 to E4 are the review of release 1.1, which adds the spill word count to the end marker as an ECO on the routed tops. Release 1.2, the 950 MHz grade, has a table of its own at the end. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
+The plan was reviewed against the requirements before any RTL was written, and again for the cases below marked S1 to S3. The rows marked L1 to L6 are faults that the layout runs found. The rows marked E1 to E4 are the review of release 1.1, which adds the spill word count to the end marker as an ECO on the routed tops. Release 1.2, the 950 MHz grade, and release 1.3, the tapeout databases, have tables of their own at the end. Each row gives the failing case that the review worked through, the change that followed, and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``). Layout runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,63 @@ Release 1.2 lays out and signs off release 1.1's function again at a core clock 
      - minor
      - That entry moves into ``signoff/ucu_fabric_reset.toml``, which only the release 1.0 and 1.1 tops include; the grade lists the crossing from ``hresetn_edge``.
      - Sign-off ``crossings`` on ``ucu_b950`` (r10)
+
+Release 1.3: spare cells and decoupling fill
+--------------------------------------------
+
+Release 1.3 lays out release 1.1's function again at 850 MHz in both revisions, with spare cell groups for a later metal-only ECO and decap cells in the fill, as the levels ``ucu_slice_spare``, ``ucu_spare``, ``ucu_slice_b_spare`` and ``ucu_b_spare``. The rows P1 to P9 are the findings of the plan's review for this release (the plan review, section "Release 1.3: spare cells and decoupling fill", P1 to P9), with the run that covers each. Run r11 holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Spare flops created before the chains are stitched would join them, since the stitcher takes every ``SDFH`` cell on a clock: the flop's scan input would leave the tie cell and its output would drive the next flop.
+     - serious
+     - The spare groups are created by a stage of their own (``3_3_spares``) after the first detailed placement, so after stitching and before the tree. Their names go to ``reports/spares.txt``, not to the chain report.
+     - The spare check after every stage from ``3_3_spares`` to ``6_final`` (flop output open, inputs on the tie cell), and the scan flush of ``make checks`` on the final netlists (REV=a_spare, b_spare)
+   * - P2
+     - The top's spill-out stages and port buffers run down the centre channel to the south edge, about 70 um from any group in the strip, against a reach of 40 um.
+     - serious
+     - Groups follow every place that holds logic, the port pins included: after the region groups, reach groups go where they cover the most logic cells and pins still out of reach, until none is left.
+     - The spare report on both revisions' final DEF (``reports/spares_final.txt``, r11)
+   * - P3
+     - Spares in revision B alone would break the rule that B keeps A's netlist, which sign-off's frozen logic check has held since release 1.0.
+     - serious
+     - Both revisions get one spare netlist: A's layout names the groups and stitches the chains, and B's takes both (``spare_names_from_reference``).
+     - Sign-off ``frozen`` of ``ucu_slice_b_spare_logic`` and ``ucu_b_spare_logic`` against A's levels (r11)
+   * - P4
+     - Decap cells placed at the fill stage carry first-metal shapes that can break spacing to routed wires.
+     - minor
+     - Decaps go in by a stage of their own (``5_1_decap``) between global and detailed routing; plain fillers fill the rest at the end. A ``routing``, DRC or LVS fault on a decap would send the fill back to plain fillers.
+     - Sign-off ``routing``, ``drc`` and ``lvs`` on all four levels (r11)
+   * - P5
+     - The kit gives decap cells no Liberty view, so a netlist reader that links them fails.
+     - minor
+     - Decaps are physical-only wherever the project reads a netlist: the flat timing check reads them as empty modules, the equivalence netlist leaves out every cell without signal pins, and the Vt and cell counts skip them.
+     - ``make checks`` (flat timing, Vt mix) and the equivalence runs on all four levels (r11)
+   * - P6
+     - Spare flops in the chain report would stop the scan flush, which reads only chain lines.
+     - minor
+     - Spares have their own list and report (P1).
+     - Scan flush of ``make checks`` (r11)
+   * - P7
+     - Release 1.2 had no checksums, so a change to a shared stage script could alter its layouts unseen.
+     - minor
+     - ``runs/release_1_2.sha256`` holds release 1.2's final DEF, GDS and netlist, written before any stage script changed, and ``make check-releases`` compares all 24 files of releases 1.0 to 1.2.
+     - ``make check-releases`` and its self-test (r11)
+   * - P8
+     - A group is 5.508 um of row, about 1.49 um2, so 20 groups take 0.30% of B's slice core, not 0.24%.
+     - minor
+     - The plan states the corrected figure, and the run record gives each slice's utilization by stage.
+     - Floorplan check on each stage's DEF (r11)
+   * - P9
+     - With every spare flop on ``clk``, a fix in the ``hclk`` register file would first have to move a clock pin.
+     - minor
+     - The register file's groups have their flop on ``hclk`` (region ``registers``).
+     - The spare report's clock of each group, traced to its port (r11)

@@ -326,3 +326,42 @@ Where the time came from (run r10):
 - At the top, the first placement and global route met every path class in the functional mode but two: ``hresetn`` into the core's reset synchronizer (-63.5 ps), which the plan had foreseen, and the scan ports before the scan-port stage. The first got the planned ``hclk`` flop at the east edge as an RTL patch (``eco/grade950_rtl.patch``).
 - The flow's one view, with the test pins free, timed ``scan_en``'s setup at the core period and the reset bypass behind ``test_mode``. Those paths exist in no mode, missed by up to 200 ps, and took all of the tree stage's repair. A file of the flow's own (``constraints/ucu_flow.sdc``) holds ``test_mode`` at 0 and leaves ``scan_en``'s setup to the shift mode. The top then came out of global route at +35.2 ps in the flow.
 - The top's first whole sign-off then failed two items. The tree stage's repair had taken ``res_ready``'s port buffer out to gain its delay; the grade top's settings now keep every port buffer through repair (``keep_port_buffers``), which costs ``res_ready`` its buffer's delay and leaves it the top's closest path. The crossing entry for ``hresetn`` straight into the synchronizer matched nothing once the patch was in, and only the release 1.0 and 1.1 tops keep it.
+
+Release 1.3: tapeout databases
+------------------------------
+
+Release 1.3 is release 1.1's function laid out again at 850 MHz in both revisions, as the databases that the masks are made from: ``ucu_slice_spare`` and ``ucu_spare`` on revision A, ``ucu_slice_b_spare`` and ``ucu_b_spare`` on revision B. Each database holds spare cell groups, which a later metal-only ECO can wire in without touching the base layers, and decap cells in its fill. The targets are release 1.0's in each revision (the implementation plan, section "Release 1.3"), with the spare flops among the clock's sinks. Each top keeps its release 1.1 footprint (outline, pins and ports of ``ucu_eco1`` and ``ucu_b_eco1``), and each slice keeps ``ucu_slice``'s or ``ucu_slice_b``'s outline and pins.
+
+The patched RTL of release 1.1 is synthesized again at 1.176 ns with release 1.0's settings; the slice's netlist comes out the same as release 1.0's, since its RTL did not change. Revision A's layouts stitch the chains by their own placement and name the spare groups. Revision B's layouts take both from A's, so that B differs from A only by sizes and buffers, and sign-off's frozen logic check holds B's netlist, spares included, to A's. The top of revision B keeps its scan-port stage.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is 13 cells side by side in one row, 5.508 um long and 1.49 um2: two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, a ``BUFx4`` and an ``SDFHx1``, all RVT, with a ``TIELOx1`` and a ``TIEHIx1``. Every gate input, and the flop's ``D``, ``SI`` and ``SE``, is on the group's ``TIELO`` net, so a metal change can lift any input to a signal or to the ``TIEHI``. The outputs are open. The gates and ties are marked do-not-touch, so that repair neither sizes nor removes them; the flop is left free, because the tree builder stops on a do-not-touch sink.
+
+The groups are made by a stage of their own, ``3_3_spares`` (``flow/spares.tcl``), after the first detailed placement. The chains are stitched by then, so no spare flop joins one, and the tree is still to come, so it balances the spare flops with the other sinks. Each flop's clock pin goes on the clock port's net: ``hclk`` for the groups at the AHB-Lite register file and ``clk`` elsewhere. The stage lists the groups in ``reports/spares.txt`` (name, region, clock and target), apart from the chain report.
+
+The groups follow the logic. Each region of the level's settings (``flow/slice_spares.cfg.tcl``, ``flow/top_spares.cfg.tcl``) names its registers by pattern and asks for a number of groups; its registers are split into that many clusters, and each group goes to the register nearest its cluster's mean. The regions are the control logic that late fixes touch most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Level
+     - Groups
+     - Regions
+   * - Slice
+     - 10
+     - Sequencer and drain control (2), carry merge (1), compaction (1), bank router (2), and the T1 loop's forward registers of each bank pair, in the channel between the pair (4)
+   * - Top
+     - 19
+     - AHB-Lite register file and its synchronizers on ``hclk`` (2), staging (4), drain stages (4), spill queues (4), read arbiter (1), statistics counters (2), spill-out stages (2)
+
+Reach groups then cover the rest. The stage counts the logic cells and the port pins in bins of 3 um (slice) or 6 um (top), and places each further group where it covers the most of them that are still farther than the placement radius from every group. It stops when none is left. The radius is 19 um in the slice and 30 um at the top, 6 and 10 um inside the reach that the spare report judges (25 and 40 um), to allow for the bins, for legalization and for the cells that repair adds later, most of them at the port pins. Revision B places as many reach groups as A has, by the same rule on its own placement.
+
+The spare report (``checks/spare_report.py``) runs after every stage from ``3_3_spares`` on, and its report is an input of the next stage, so a broken group stops the flow. It checks that every listed group is there with its 13 cells, their masters and their wiring, and that its flop's clock traces back to the listed port through buffers and inverters only. On the final DEF it also checks the reach: every logic cell of the slice must lie within 25 um, and every logic cell of the top within 40 um, of the centre of a complete group. Its report (``reports/spares_final.txt``) lists every group with its cells and places for the chip's ECO engineers.
+
+Decap fill
+~~~~~~~~~~
+
+The kit's ``DECAP`` cells, largest first and in every flavour for the rows' implant, fill the row gaps in a stage of their own, ``5_1_decap`` (``flow/decap.tcl``), between global and detailed routing, so that the router lays its wires around their first-metal shapes. Every decap is an even number of sites wide, so gaps of one to three sites stay for the plain fillers, which the final stage places after routing. On revision B's top, the scan-port stage clears the decaps within 3 um of each new buffer before it legalizes them, and the final stage fills what stays free. The kit gives decap cells no timing or power view, so they are physical-only in every netlist reader of the project, like taps and fillers: their leakage is not in the power figure, and no dynamic drop is analysed.
