@@ -117,6 +117,9 @@ reference_files = $(if $(reference_$(1)),$(addprefix $(BUILD)/$(reference_$(1))/
 
 # Content stamps: a stage runs again when the md5 sums of its inputs, or
 # its settings, differ from those of its last run, whatever the file dates
+# (settings are private to the stamp that sets them, so that a stamp with
+# none of its own, such as a source copy, does not take those of whichever
+# target asked for it and read as changed when another target asks)
 define write_stamp
 	@mkdir -p $(@D)
 	@{ md5sum $(sort $(filter-out FORCE,$^)); echo 'settings: $(strip $(STAMP_SETTINGS))'; } > $@.new
@@ -125,7 +128,7 @@ endef
 
 # Synthesis
 define synth_level
-$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(LIBS_SLOW) $(synth_boxes_$(1)) $(synth_kept_$(1)) $(SYNTH_DEFINES)
+$(BUILD)/$(1)/1_synth.stamp: private STAMP_SETTINGS = $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(LIBS_SLOW) $(synth_boxes_$(1)) $(synth_kept_$(1)) $(SYNTH_DEFINES)
 $(BUILD)/$(1)/1_synth.stamp: $(RTL_$(1)) $(synth_inputs_$(1)) $(SYNTH_SCRIPT) $(call sdc_for,$(1)) $(MACRO_LIBS) $(TECH_LEF) FORCE
 	$$(write_stamp)
 
@@ -177,7 +180,7 @@ layout_env = DESIGN_NAME=$(call base_level,$(1)) STAGE=$(2) INPUT=$(3) FLOW_DIR=
   REFERENCE_DIR=$(if $(reference_$(1)),$(BUILD)/$(reference_$(1))) BLOCK_CLOCK_MEAN=$(block_clock_$(1))
 
 define layout_stage
-$(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(DONT_USE_CELLS)
+$(BUILD)/$(1)/$(2).stamp: private STAMP_SETTINGS = $(LIBS_SLOW) $(DONT_USE_CELLS)
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(input_$(2)) $(script_$(2)) flow/load.tcl $(cfg_files_$(1)) \
   $(call sdc_for,$(1)) $(MACRO_LEFS) $(MACRO_LIBS) $(block_lefs_$(1)) $(block_libs_$(1)) $(call reference_files,$(1)) FORCE
 	$$(write_stamp)
@@ -230,7 +233,7 @@ $(BUILD)/$(1)/views/ucu_slice_views.sdc: $(call sdc_for,$(1)) FORCE
 	@grep -v 'set_driving_cell' $$< > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
-$(BUILD)/$(1)/views/views.stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST)
+$(BUILD)/$(1)/views/views.stamp: private STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST)
 $(BUILD)/$(1)/views/views.stamp: $(BUILD)/$(1)/$(SLICE_VIEW_SOURCE).odb $(BUILD)/$(1)/views/ucu_slice_views.sdc \
   flow/abstract.tcl flow/timing_model.tcl flow/load.tcl $(cfg_files_$(1)) $(MACRO_LIBS) FORCE
 	$$(write_stamp)

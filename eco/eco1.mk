@@ -64,7 +64,7 @@ input_7_3_route := 7_2_place.odb
 $(foreach level,$(ECO1_LEVELS),$(eval input_6_final_$(level) := 7_3_route.odb))
 
 define eco1_stage
-$(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_FAST) $(DONT_USE_CELLS)
+$(BUILD)/$(1)/$(2).stamp: private STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_FAST) $(DONT_USE_CELLS)
 $(BUILD)/$(1)/$(2).stamp: $(if $(filter 7_1_cones,$(2)),$(BUILD)/$(eco1_start_$(1))/6_final.odb \
   $(BUILD)/$(eco1_start_$(1))/6_final.v $(BUILD)/$(eco1_start_$(1))/reports/scan_order.txt \
   $(BUILD)/$(eco1_start_$(1))/reports/scan_chains.txt $(BUILD)/$(1)/1_synth.v flow/eco_cones.py flow/eco1.cfg.tcl,$(BUILD)/$(1)/$(call stage_input,$(1),$(2))) \

@@ -26,7 +26,7 @@ $(foreach level,$(ECO_LEVELS),$(eval input_6_final_$(level) := 5_3_eco.odb))
 stage_input = $(or $(input_$(2)_$(1)),$(input_$(2)))
 
 define backend_stage
-$(BUILD)/$(1)/$(2).stamp: STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_FAST) $(DONT_USE_CELLS)
+$(BUILD)/$(1)/$(2).stamp: private STAMP_SETTINGS = $(LIBS_SLOW) $(LIBS_FAST) $(DONT_USE_CELLS)
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(call stage_input,$(1),$(2)) $(script_$(2)) flow/load.tcl flow/corners.tcl $(cfg_files_$(1)) \
   $(call sdc_for,$(1)) $(MACRO_LEFS) $(MACRO_LIBS) $(block_lefs_$(1)) $(block_libs_$(1)) $(block_libs_fast_$(1)) \
   $(block_clock_$(1)) FORCE

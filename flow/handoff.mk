@@ -78,7 +78,7 @@ handoff_env = $(call layout_env,$(1),handoff,$(2)/6_final.odb) RESULTS_DIR=$(2) 
 define handoff_level
 # Copy of the level's final outputs. The flow folder is read, never rebuilt,
 # since a layout run may be writing there, and every view comes from the copy.
-$(4)/inputs.stamp: STAMP_SETTINGS = $$(LIBS_SLOW) $$(LIBS_TYPICAL) $$(HANDOFF_LIBS_FAST)
+$(4)/inputs.stamp: private STAMP_SETTINGS = $$(LIBS_SLOW) $$(LIBS_TYPICAL) $$(HANDOFF_LIBS_FAST)
 $(4)/inputs.stamp: flow/handoff_liberty.tcl flow/abstract.tcl flow/load.tcl flow/$(2).cfg.tcl checks/extract.tcl \
   $$(MACRO_LIBS) FORCE
 	@for file in $(call handoff_sources,$(1),$(2)) $(call handoff_block_libs,$(1),$(2)); do \
