@@ -55,6 +55,20 @@ ucu_b_eco1,setup_slack_ns,0.060843
 ucu_b_eco1,synth_cells,16288
 ucu_b_eco1,timed_endpoints,24867
 ucu_b_eco1,wire_length_um,322840
+ucu_b_spare,bench_vectors_per_cycle,1
+ucu_b_spare,cell_area_um2,4777.02
+ucu_b_spare,core_area_um2,70646.7
+ucu_b_spare,die_area_um2,71632.5
+ucu_b_spare,excepted_endpoints,186
+ucu_b_spare,exceptions,12
+ucu_b_spare,hold_slack_ns,0.006789
+ucu_b_spare,max_delays_ns,1.176
+ucu_b_spare,period_ns,1.176
+ucu_b_spare,power_mw,311.306
+ucu_b_spare,setup_slack_ns,0.047198
+ucu_b_spare,synth_cells,16645
+ucu_b_spare,timed_endpoints,24867
+ucu_b_spare,wire_length_um,317989
 ucu_eco1,bench_vectors_per_cycle,1
 ucu_eco1,cell_area_um2,4330.77
 ucu_eco1,core_area_um2,76151.7
@@ -108,3 +122,43 @@ ucu_slice_b950,setup_slack_ns,0.075105
 ucu_slice_b950,synth_cells,21784
 ucu_slice_b950,timed_endpoints,28426
 ucu_slice_b950,wire_length_um,190082
+ucu_slice_b_spare,bench_vectors_per_cycle,1
+ucu_slice_b_spare,cell_area_um2,4369.58
+ucu_slice_b_spare,core_area_um2,10077.7
+ucu_slice_b_spare,die_area_um2,10672.6
+ucu_slice_b_spare,excepted_endpoints,0
+ucu_slice_b_spare,exceptions,3
+ucu_slice_b_spare,hold_slack_ns,0.008104
+ucu_slice_b_spare,period_ns,1.176
+ucu_slice_b_spare,power_mw,71.0229
+ucu_slice_b_spare,setup_slack_ns,0.04287
+ucu_slice_b_spare,synth_cells,21858
+ucu_slice_b_spare,timed_endpoints,28426
+ucu_slice_b_spare,wire_length_um,209248
+ucu_slice_spare,bench_vectors_per_cycle,1
+ucu_slice_spare,cell_area_um2,4316.31
+ucu_slice_spare,core_area_um2,11337.4
+ucu_slice_spare,die_area_um2,11953.3
+ucu_slice_spare,excepted_endpoints,0
+ucu_slice_spare,exceptions,3
+ucu_slice_spare,hold_slack_ns,0.009364
+ucu_slice_spare,period_ns,1.176
+ucu_slice_spare,power_mw,70.8511
+ucu_slice_spare,setup_slack_ns,0.041749
+ucu_slice_spare,synth_cells,21858
+ucu_slice_spare,timed_endpoints,28426
+ucu_slice_spare,wire_length_um,178330
+ucu_spare,bench_vectors_per_cycle,1
+ucu_spare,cell_area_um2,4613.56
+ucu_spare,core_area_um2,76151.7
+ucu_spare,die_area_um2,77158.4
+ucu_spare,excepted_endpoints,186
+ucu_spare,exceptions,12
+ucu_spare,hold_slack_ns,0.006455
+ucu_spare,max_delays_ns,1.176
+ucu_spare,period_ns,1.176
+ucu_spare,power_mw,310.39
+ucu_spare,setup_slack_ns,0.045606
+ucu_spare,synth_cells,16645
+ucu_spare,timed_endpoints,24867
+ucu_spare,wire_length_um,293514
