@@ -6,7 +6,7 @@ Pointer-UCU is delivered as one hard macro in each of two outline revisions, A a
 Views
 -----
 
-``make handoff`` builds the views of both levels of both revisions from the final layouts, one folder a revision and release: ``build/handoff/a`` and ``build/handoff/b`` for release 1.0, and ``build/handoff/a_eco1`` and ``build/handoff/b_eco1`` for release 1.1 (see Release 1.1 below). Each folder has a ``MANIFEST.txt`` of files, sizes and checksums. ``make handoff-a``, ``make handoff-b``, ``make handoff-a_eco1`` or ``make handoff-b_eco1`` builds one. The targets read the final layouts and never rebuild them, so the layouts come first (``make signoff`` builds every level). Release 1.1 changes only the top, so its slice views are those of release 1.0.
+``make handoff`` builds the views of both levels of both revisions from the final layouts, one folder a revision and release: ``build/handoff/a`` and ``build/handoff/b`` for release 1.0, ``build/handoff/a_eco1`` and ``build/handoff/b_eco1`` for release 1.1 (see Release 1.1 below), ``build/handoff/b950`` for release 1.2, and ``build/handoff/a_spare`` and ``build/handoff/b_spare`` for release 1.3. Each folder has a ``MANIFEST.txt`` of files, sizes and checksums. ``make handoff-a``, ``make handoff-b``, ``make handoff-a_eco1``, ``make handoff-b_eco1``, ``make handoff-b950``, ``make handoff-a_spare`` or ``make handoff-b_spare`` builds one. The targets read the final layouts and never rebuild them, so the layouts come first (``make signoff`` builds every level). Release 1.1 changes only the top, so its slice views are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,105 @@ Release 1.2 is release 1.1's function laid out again for a core clock of 1.052 n
      - 348.6 mW (+12.2%), drop 1.93% VDD / 2.15% VSS, against 2.5%
 
 The insertion ranges are ``report_clock_latency`` in each view's session of ``make handoff`` (earliest to latest, rising edge), and the mean arrivals are the final stage's report ``clock_mean.txt`` of the top (run r10). The mean at TT was not computed; the TT view carries the grade's insertion for the chip's balancing at that corner.
+
+
+Release 1.3: tapeout databases with spare cells and decap fill
+--------------------------------------------------------------
+
+Release 1.3 is release 1.1's function laid out again at 850 MHz in both revisions, as the databases that the masks are made from (the plan, section "Release 1.3"): ``ucu_spare`` with slice ``ucu_slice_spare`` on revision A, and ``ucu_b_spare`` with slice ``ucu_slice_b_spare`` on revision B. Each holds spare cell groups for a later metal-only ECO, and decap cells in its fill. ``make handoff-a_spare`` and ``make handoff-b_spare`` build the views in ``build/handoff/a_spare/`` and ``build/handoff/b_spare/``, with the same files as the other releases (Views, above).
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (``ucu_eco1``, ``ucu_b_eco1``)
+     - Release 1.3 (``ucu_spare``, ``ucu_b_spare``)
+   * - Outline, pins, ports, port budgets
+     - as above
+     - unchanged in each revision: sign-off ``frozen`` holds each top to its release 1.1 footprint, and ``make check-pins`` compares all four edges with release 1.1's
+   * - Function, registers, resets
+     - release 1.1
+     - unchanged: the same patched RTL, proved equal to each final netlist
+   * - Netlist
+     - release 1.1's ECO netlist
+     - synthesized and laid out again; one netlist for both revisions, spares included (B differs from A only by sizes and buffers, held by sign-off ``frozen`` logic)
+   * - Scan
+     - 10 chains, chain 8 with 5,375 flops
+     - 10 chains of the same lengths, in a new order set by revision A's placement and taken by B; no spare flop is in a chain. The test program takes the new order from the views' netlist
+   * - Clock insertion
+     - as in Release 1.1 above
+     - new, in the release 1.3 views (table below); the chip's tree balances to them
+   * - Spare cells
+     - none
+     - 120 groups in the unit (22 in each slice and 32 in the top), listed below
+   * - Fill
+     - plain fillers
+     - decap cells first, plain fillers in the rest (no change to any view but the GDS)
+
+The unit's clock insertion in the views of each release, from ``make handoff`` (``report_clock_latency`` in each view's session, rising edge, earliest to latest, from the port to the top's registers and, through the slices' views, to the slices' registers), and the mean ``clk`` arrival at the top's own registers, which the same session prints (``views: mean clk arrival at the registers``). The chip's tree delivers ``clk`` early by that mean (Clock, above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, A, release 1.1
+     - ``clk``, A, release 1.3
+     - ``clk``, B, release 1.1
+     - ``clk``, B, release 1.3
+   * - SS insertion
+     - 326.4 to 452.4 ps
+     - 332.0 to 449.7 ps
+     - 356.3 to 487.5 ps
+     - 349.9 to 470.4 ps
+   * - SS mean at the top's registers
+     - 377.7 ps
+     - 382.3 ps
+     - 411.3 ps
+     - 404.6 ps
+   * - TT insertion
+     - 237.3 to 335.4 ps
+     - 242.3 to 334.8 ps
+     - 257.8 to 366.1 ps
+     - 255.2 to 345.8 ps
+   * - TT mean at the top's registers
+     - 275.9 ps
+     - 282.0 ps
+     - 300.9 ps
+     - 296.8 ps
+   * - FF insertion
+     - 185.3 to 269.9 ps
+     - 190.1 to 269.7 ps
+     - 199.8 to 298.9 ps
+     - 200.6 to 274.3 ps
+   * - FF mean at the top's registers
+     - 217.9 ps
+     - 224.5 ps
+     - 238.2 ps
+     - 234.9 ps
+
+``hclk`` reaches the register file in 107.1 to 124.8 ps at SS, 81.0 to 95.0 ps at TT and 65.4 to 77.0 ps at FF in A (release 1.1: 99.6 to 116.4 ps at SS), and in 67.6 to 80.1, 52.1 to 61.9 and 42.7 to 51.0 ps in B (release 1.1: 67.8 to 80.3 ps at SS); two spare flops on ``hclk`` are among its sinks. The release 1.1 figures come from the same command on release 1.1's final layouts, which build byte for byte as released. All figures are from run r11.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group has 13 cells, named ``spare_NN_ROLE``: two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, a ``BUFx4``, an ``SDFHx1`` flop, a ``TIELOx1`` and a ``TIEHIx1``. Every gate input and the flop's data, scan-in and scan-enable are on the group's ``TIELO`` net (``spare_NN_tie``), the ``TIEHI`` output is open for the ECO to use, and every output is open. The flop's clock is on the ungated tree of its region's clock. The groups have the same names and clocks in both revisions, so that the netlists are equal, but each revision places them from its own logic: the region groups lie near the same registers in both, and a reach group of one name may lie elsewhere in B than in A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region (groups)
+     - Reach groups
+     - Total
+   * - Slice (each of four)
+     - sequencer and spill merge (2), carry merge (1), compaction (1), bank router (2), the T1 loop's forward registers of each bank pair, ``forward01``, ``forward23``, ``forward45`` and ``forward67`` (1 each)
+     - 12
+     - 22
+   * - Top
+     - AHB-Lite register file and its synchronizers, on ``hclk`` (2), staging (4), drain stages (4), spill queues (4), read arbiter (1), statistics counters (2), spill-out stages (2)
+     - 13, in every channel that holds logic, the centre channel down to the south edge included
+     - 32
+
+Every logic cell of a slice lies within 25 um of a complete group, and every logic cell of the top within 40 um (worst 19.75 and 38.76 um in A, 18.88 and 38.05 um in B). The spare report of each level lists every group with its cells, places, clock net and ties: ``build/flow/LEVEL/reports/spares_final.txt``, made by ``checks/spare_report.py`` from the final DEF (``make spare``). A metal-only ECO takes its cells from there.

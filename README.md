@@ -1,10 +1,29 @@
 # Pointer-UCU
 
-Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north. Release 1.2 adds a speed grade at 950 MHz on revision B's outline, with release 1.1's function and footprint.
+Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north. Release 1.2 adds a speed grade at 950 MHz on revision B's outline, with release 1.1's function and footprint. Release 1.3 gives both revisions the databases that the masks are made from: release 1.1's function and footprint, laid out again with spare cell groups for a metal-only ECO and decap cells in the fill.
 
 ![Routed unit, revision A](runs/img/ucu_route_small.png)
 
 ## Status
+
+**Release 1.3: both revisions' tapeout databases, with spare cells and decap fill, signed off at every level.** Release 1.3 lays out release 1.1's patched RTL again at 1.176 ns in both revisions, as `ucu_slice_spare` and `ucu_spare` (A) and `ucu_slice_b_spare` and `ucu_b_spare` (B), with release 1.0's targets (doc/plan.rst, Release 1.3). One netlist serves both revisions, spares included: A's layout sets the scan order and the spare names, and B takes both, so that B differs from A only by sizes and buffers (sign-off's `frozen` logic check of B against A passes at both levels). Each slice has 22 spare groups and each top 32, placed from the logic (the control that late fixes touch most, the T1 loop's forward registers, the register file on `hclk`, and reach groups in every channel that holds logic); each group is an inverter pair, NAND, NOR, AOI, OAI, XOR, buffer and a scan flop on the ungated tree, with its inputs on its own `TIELO`. The spare report (`checks/spare_report.py`, run by make on each final DEF) passes on all four levels, every logic cell within 25 um of a group in a slice and 40 um at a top, and rejects a layout with every other group taken out. Decap cells take 90 to 98% of the fill; no check marks them. All four levels give SIGNOFF PASS with `--record` (29, 30, 29 and 30 checks; run r11), each top holds its release 1.1 footprint (`frozen` pins, outline and ports), `make checks` and the pin comparisons pass on both revisions, each final netlist is proved equal to the patched RTL, and releases 1.0 to 1.2 still build byte for byte (`make check-releases`, 24 files). The clean-checkout release run is in r11 (Clean-checkout release run).
+
+| Target (release 1.3) | Limit | Revision A (`ucu_slice_spare` / `ucu_spare`) | Revision B (`ucu_slice_b_spare` / `ucu_b_spare`) | Run |
+|---|---|---|---|---|
+| Core clock 850 MHz at SS (1.176 ns), setup and hold | met | slice +41.7 / +9.4 ps, top +45.6 / +6.5 ps (sign-off); flat +37.0 ps SS, +7.4 ps FF | slice +42.9 / +8.1 ps, top +47.2 / +6.8 ps (sign-off); flat +36.6 ps SS, +6.5 ps FF | r11 |
+| Port budgets | 470 / 590 / 530 / 900 ps, scan 40% | sign-off port items pass in both modes | the same | r11 |
+| Insertion delay, clk, spare flops among the sinks | at most 600 ps | 478.2 ps (flat, SS) | 497.3 ps (flat, SS) | r11 |
+| Clock skew | at most 100 ps | 74.5 ps (flat, SS) | 67.8 ps (flat, SS) | r11 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.22% VDD / 0.30% VSS, top 1.47% / 1.59% | slice 0.19% / 0.23%, top 1.72% / 1.92% | r11 |
+| Power at the workload | - | slice 70.9 mW, top 310.4 mW (release 1.1: 309.8 mW) | slice 71.0 mW, top 311.3 mW (release 1.1: 310.7 mW) | r11 |
+| SLVT share of cells | at most 32% | 5.0% of the unit | 3.3% | r11 |
+| Slice utilization: synthesis, placed with spares, tree, final | at most 62% (A), 68% (B) | 50.0%, 56.3%, 58.1%, 58.4% | 56.3%, 63.3%, 65.3%, 66.2% | r11 |
+| Spare groups, worst distance of a logic cell to one | 25 um slice, 40 um top | 22 per slice, 32 at the top (120 in the unit); 19.75 / 38.76 um | the same groups; 18.88 / 38.05 um | r11 |
+| Decap fill: cells, area, share of the fill | - | slice 19,378, 3,955 um2, 93.2%; top 66,576, 18,564 um2, 97.9% | slice 15,031, 2,647 um2, 90.2%; top 64,992, 18,124 um2, 97.9% | r11 |
+| Footprint | release 1.1's (`ucu_eco1`, `ucu_b_eco1`); slices release 1.0's | sign-off `frozen` pins, outline, ports: 0 changes; `make check-pins` | the same | r11 |
+| B's netlist | A's | - | sign-off `frozen` logic, ports, pin order: 0 changes at both levels | r11 |
+| Throughput, latency | 1 vector per slice per cycle, 18 cycles | 1.000 (`bench_vectors_per_cycle`); the locked bench passes | the same | r11 |
+| Placed cells (fill left out) | - | 140,706 (4 x 26,007 + 36,678) | 144,946 (4 x 26,667 + 38,278) | r11 |
 
 **Release 1.2: a 950 MHz speed grade on revision B's outline, signed off at both levels.** Release 1.2 is release 1.1's function laid out again for a core clock of 1.052 ns (950.6 MHz), with release 1.1's footprint on B, as `ucu_slice_b950` and `ucu_b950` (doc/plan.rst, Release 1.2). Both levels are synthesized again from the patched RTL at 1.052 ns and laid out with B's flow, the scan-port stage included. One RTL change, `eco/grade950_rtl.patch`, registers `hresetn` on `hclk` before the core's reset synchronizer, since that path missed the core-period bound by 63.5 ps at the first global route; the locked testbench passes on it unchanged. The top's flow reads one file of its own, `constraints/ucu_flow.sdc`, so that its repair is not spent on `scan_en` and reset-bypass paths that no mode has. Both give SIGNOFF PASS with `--record` (28 checks at the slice, 30 at the top; run r10), the flat unit meets 1.052 ns in both modes, and `make checks` and the pin comparisons pass on the grade. Releases 1.0 and 1.1 still build byte for byte (`make check-releases`, against the checksums of r09). A fresh clone with an empty build folder rebuilt every level byte for byte as the development build, and there `make signoff RELEASE=1.2` with `--release` gave SIGNOFF PASS on both levels (29 and 31 checks passed, every recorded figure matched) at commit `b43109d` (r10, Clean-checkout release run).
 
@@ -89,19 +108,20 @@ The required tools are the sign-off command `signoff`, which is the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL and on the grade's RTL at 1.052 ns, the slice's flow with its equivalence proof, early sign-off of every level, and the floorplan check |
-| `make signoff RELEASE=1.2` | Signs off one release: rebuilds its levels to GDS, runs the sign-off command on each, then `make checks` on its revisions; `RELEASE=1.0` (four levels), `1.1` (release 1.0's slices again, both ECO tops and B's 1.1 frozen check against A's), `1.2` (the 950 MHz grade, then `make check-releases`) or `all`; the default is 1.2. `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars |
-| `make checks` | The project's own checks on the final layouts of every revision and release (`REV=a`, `b`, `a_eco1`, `b_eco1` or `b950` for one): flat timing with insertion and skew, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparisons (B against A, the grade against B) |
-| `make check-releases` | Rebuilds releases 1.0 and 1.1 and compares their final DEF, GDS and netlist with the checksums of release 1.1's release run (`runs/releases_1_0_1_1.sha256`) |
+| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL and on the grade's RTL at 1.052 ns, the slice's flow with its equivalence proof, early sign-off of every level, the floorplan check, and release 1.3's slice database to its spare report with the report's self-test |
+| `make signoff RELEASE=1.3` | Signs off one release: rebuilds its levels to GDS, runs the sign-off command on each, then `make checks` on its revisions; `RELEASE=1.0` (four levels), `1.1` (release 1.0's slices again, both ECO tops and B's 1.1 frozen check against A's), `1.2` (the 950 MHz grade, then `make check-releases`), `1.3` (the four tapeout databases, B's frozen checks against A's at both levels, the pin comparisons, then `make check-releases`) or `all`; the default is 1.3. `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars |
+| `make checks` | The project's own checks on the final layouts of every revision and release (`REV=a`, `b`, `a_eco1`, `b_eco1`, `b950`, `a_spare` or `b_spare` for one): flat timing with insertion and skew, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparisons (B against A, the grade against B) |
+| `make check-releases` | Rebuilds releases 1.0 to 1.2 and compares their final DEF, GDS and netlist with the checksums of release 1.1's release run (`runs/releases_1_0_1_1.sha256`) and of release 1.2's (`runs/release_1_2.sha256`); `make check-releases-selftest` alters one checksum in each and must see it fail |
+| `make spare`, `make spare-a`, `make spare-b`, `make ucu_spare-equiv` (and `ucu_slice_spare`, `ucu_slice_b_spare`, `ucu_b_spare`), `make spare-report-selftest` | Release 1.3's four levels to GDS with the slices' views and each final spare report (`build/flow/LEVEL/reports/spares_final.txt`), the proof of each final netlist against the patched RTL, and the spare report's self-test, which takes every other group out of the slice's final DEF and must see the report fail |
 | `make grade`, `make ucu_slice_b950-equiv`, `make ucu_b950-equiv` | Release 1.2's two levels to GDS, with the slice's views, and the proof of each final netlist against the grade's RTL |
 | `make path-classes CLASS_LEVEL=ucu_b950 CLASS_STAGE=3_2_detail_place CLASS_MODE=func` | The worst setup path of each class that the grade's plan names, at one stage |
 | `make slice-final`, `make top-final`, `make slice-b-final`, `make top-b-final` | Synthesis and layout of one level to its final database and GDS |
-| `make handoff` | The hand-off views of both revisions and all three releases (doc/integration.rst, Views; `make handoff-b950` for the grade) |
+| `make handoff` | The hand-off views of both revisions and all four releases (doc/integration.rst, Views; `make handoff-b950` for the grade, `make handoff-a_spare` and `make handoff-b_spare` for release 1.3) |
 | `make eco1`, `make ucu_eco1-equiv`, `make ucu_b_eco1-equiv` | Release 1.1's ECO on both routed tops, and the proof of each against the patched RTL |
 | `make drc-seeds`, `make report-drc` | Further DRC draws on every final GDS, and the windows that all draws covered |
 | `make report-cells` | Placed cells of each level by class |
 | `make sim` | Every testbench run in the simulator |
-| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`, `ucu_slice_b950`, `ucu_b950`) |
+| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`, `ucu_slice_b950`, `ucu_b950`, `ucu_slice_spare`, `ucu_spare`, `ucu_slice_b_spare`, `ucu_b_spare`; `ucu_slice_b_spare_logic` and `ucu_b_spare_logic` with `--only frozen`) |
 
 The tools behind each step, with their versions, are listed in `tools/README.rst`.
 
