@@ -509,8 +509,13 @@ release_sums_all := check-releases
 $(if $(release_levels_$(RELEASE)),,$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or all))
 SIGNOFF_LEVELS := $(release_levels_$(RELEASE))
 SIGNOFF_PARTS := $(release_parts_$(RELEASE))
+# The layouts that the levels' frozen checks start from, read from their
+# configurations, so that a release builds them before it signs off, even
+# where no build of its own needs them (as release 1.0's B slice for 1.3)
+frozen_start = $(shell sed -n 's/^start *= *"\(.*\)"/\1/p' signoff/$(1).toml)
+SIGNOFF_STARTS := $(sort $(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_PARTS),$(call frozen_start,$(level))))
 
-signoff: $(release_builds_$(RELEASE))
+signoff: $(release_builds_$(RELEASE)) $(SIGNOFF_STARTS)
 	@mkdir -p build/signoff
 	@for level in $(SIGNOFF_LEVELS); do \
 	  rm -f build/signoff/$$level.log; \
