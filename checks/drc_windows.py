@@ -6,10 +6,12 @@ place is taken from the bounding boxes of its shapes on the via layers V1
 to V4, which the clip keeps to the window and a margin of about 0.6 um (metal wires
 and rails run on beyond it), and the middle of their joint box is mapped to the grid
 of ceil(width / 10) by ceil(height / 10) windows over the die. This reports
-coverage only; the rules are judged by the sign-off command.
+coverage only; the rules are judged by the sign-off command, and a draw
+counts only where its run's report says its drc check passed.
 """
 import argparse
 import glob
+import json
 import math
 import os
 import re
@@ -58,6 +60,16 @@ def die_of(path):
     return [int(value) / int(units.group(1)) for value in area.groups()]
 
 
+def drc_verdict(folder):
+    """The status of the drc check in the folder's report.json, or why there is none"""
+    try:
+        with open(os.path.join(folder, "report.json")) as file:
+            report = json.load(file)
+        return report["checks"]["drc"]["status"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return "unread (%s)" % error
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="the final DEF, for the die")
@@ -75,6 +87,13 @@ def main():
     status = 0
     for entry in args.runs:
         name, folder = entry.split("=", 1)
+        # A draw counts only once its run has ended and its drc check passed:
+        # the window files are written before the deck judges them
+        verdict = drc_verdict(folder)
+        if verdict != "pass":
+            print("%s: the drc check of %s is %s, not pass" % (name, folder, verdict))
+            status = 1
+            continue
         files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not files:
             print("%s: no window GDS in %s/drc" % (name, folder))
