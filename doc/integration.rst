@@ -203,7 +203,7 @@ What changes for the chip:
      - 120 groups in the unit (22 in each slice and 32 in the top), listed below
    * - Fill
      - plain fillers
-     - decap cells first, plain fillers in the rest (no change to any view but the GDS)
+     - decap cells first, plain fillers in the rest. The GDS and the views' netlist hold them; the netlist lists the ``DECAPx*`` cells like the taps and fillers, as physical cells that the kit gives no Liberty view, so a netlist reader treats them as it treats the fillers
 
 The unit's clock insertion in the views of each release, from ``make handoff`` (``report_clock_latency`` in each view's session, rising edge, earliest to latest, from the port to the top's registers and, through the slices' views, to the slices' registers), and the mean ``clk`` arrival at the top's own registers, which the same session prints (``views: mean clk arrival at the registers``). The chip's tree delivers ``clk`` early by that mean (Clock, above).
 

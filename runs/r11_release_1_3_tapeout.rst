@@ -336,3 +336,82 @@ Hand-off
 ~~~~~~~~
 
 ``make handoff-a_spare handoff-b_spare`` built both revisions' views (exit 0), and ``make handoff-a_eco1 handoff-b_eco1`` release 1.1's again for the comparison; doc/integration.rst (Release 1.3) gives the insertion of both. From the views, at the top's own registers, the mean ``clk`` arrival is 382.3, 282.0 and 224.5 ps at SS, TT and FF in A (release 1.1: 377.7, 275.9, 217.9) and 404.6, 296.8 and 234.9 ps in B (411.3, 300.9, 238.2).
+
+DRC coverage
+------------
+
+The deck judges a draw of a die's 10 um windows in each run, favouring those with more wires. Besides the whole runs' draws, ``make drc-seeds`` drew seeds 2 to 8 on both slices and seeds 2 to 7 on both tops (``--only drc``, 4 threads, beside the other runs), and every draw passed. ``make report-drc`` counts the windows that all draws covered together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Windows
+     - Judged (whole run, then each seed's new windows)
+     - Unjudged
+   * - ``ucu_slice_spare``
+     - 140
+     - 95 (36, then 16, 11, 11, 6, 7, 5, 3)
+     - 45
+   * - ``ucu_slice_b_spare``
+     - 126
+     - 92 (36, then 17, 14, 7, 7, 7, 3, 1)
+     - 34
+   * - ``ucu_spare``
+     - 798
+     - 399 (160, then 63, 47, 37, 29, 35, 28)
+     - 399
+   * - ``ucu_b_spare``
+     - 741
+     - 356 (149, then 60, 39, 35, 25, 33, 15)
+     - 385
+
+The last slice seeds added 3 and 1 windows, so the slices were not drawn further; the windows left lie over the bank macros in the south half and along the west and east edges, where there are few wires (the maps of ``build/checks/drc_windows.txt``). The tops' seeds still added 15 to 35 windows each. A top draw took 25 to 50 minutes with 4 threads beside the other runs, so the tops were drawn no further than seed 7. That is half of each die, against 318 of 798 and 294 of 741 for release 1.1's tops (r09). The unjudged top windows lie mostly over the four slices, where the top has few wires of its own, and along the strip's north edge; the strip's two densest rows are judged whole (``build/checks/drc_windows.txt``).
+
+Clean-checkout release run
+--------------------------
+
+The first attempt was a fresh clone of commit ``ee6d688`` (the four levels' records), in a folder beside the locked limits, with ``build/`` linked to an empty folder. From 2026-12-24T23:51:33Z it ran ``make -j3 signoff RELEASE=1.3 THREADS=14 SIGNOFF_FLAGS=--release``. It built every level in 8 min 12 s, and ``ucu_slice_spare`` (30 passed) and ``ucu_spare`` (31 passed) gave SIGNOFF PASS. Then ``ucu_slice_b_spare`` failed ``frozen`` (``frozen.start: there is no file build/flow/ucu_slice_b/6_final.def``), and ``ucu_b_spare``'s ``frozen`` stopped on the same error for ``build/flow/ucu_b_eco1/6_final.def``. The release's builds had not made the layouts that B's frozen checks start from, release 1.0's B slice and release 1.1's B top. Only ``make check-releases`` builds those, and it runs after the sign-off; the development build had them from its own ``check-releases``. The run was stopped at about 00:52 UTC and has no exit status. Since commit ``50b9ae1``, ``make signoff`` reads each level's frozen start from its configuration and builds it first.
+
+The second attempt was a fresh clone of commit ``50b9ae1``, with ``build/`` linked to a new empty folder. It ran the same command from 2026-12-25T00:52:54Z to 02:24:09Z (1 h 31 min 14 s, peak 10.9 GB), and make exited 0. DRC draws of further seeds ran beside it with 4 threads each. Its summary:
+
+.. code-block:: text
+
+   SIGNOFF PASS ucu_slice_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ucu_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ucu_slice_b_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ucu_b_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PARTIAL ucu_slice_b_spare_logic (not signed off): 1 passed (frozen)
+   SIGNOFF PARTIAL ucu_b_spare_logic (not signed off): 1 passed (frozen)
+   checks: a_spare:check-floorplan PASS a_spare:check-vt PASS a_spare:check-flat PASS a_spare:check-scan PASS
+           a_spare:check-xcheck PASS b_spare:check-floorplan PASS b_spare:check-vt PASS b_spare:check-flat PASS
+           b_spare:check-scan PASS b_spare:check-xcheck PASS check-pins PASS
+   releases PASS: 18 of 18 files byte for byte as recorded
+   releases PASS: 6 of 6 files byte for byte as recorded
+
+- Every level's ``record`` compared its figures with ``runs/signoff.csv`` under the release bars and passed (15 or 16 items), and ``lock`` passed.
+- The final DEF, GDS and netlist of all four levels equal the development build's byte for byte, and the development sign-off ran on those files.
+- At the release bars the extra bench does not count, so mutant 22 survives at the tops as well (27 of 30 and 19 of 20; bars 85% and 70%), as in r09.
+- The same command in this clone made release 1.0's and 1.1's B layouts before the sign-off, since ``make signoff`` now builds each level's frozen start first.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``e3dead7``, with an empty build folder and only ``PATH``, ``HOME`` (a new empty folder) and the kit's variables in the environment, ran ``make ci THREADS=8`` from 02:27:36 to 02:39:11 UTC and exited 0. All 16 lanes passed, ``spare-ci`` among them: it built release 1.3's slice database to its final spare report and ran the report's self-test. (The same on ``464756f``, before the last two fixes, had passed too, from 00:03:18 to 00:17:36.)
+
+What failed
+-----------
+
+- The first clean-checkout release run (above): B's frozen checks found no starting layout. The fix is ``50b9ae1``, and the second run passed.
+- The DRC coverage report counted the windows of a draw that was still running, since a draw writes its window files before the deck judges them. It now counts a draw only where the run's report says its ``drc`` check passed. It fails on a draw in progress (``seed3: the drc check of build/drc/ucu_b_spare_seed3 is unread ([Errno 2] No such file or directory: ...report.json), not pass``), and it did fail on the two draws running at that time.
+- The source copy read as changed when the pictures were made (Sign-off, above).
+
+What was not run
+----------------
+
+- Releases 1.0 to 1.2 were not signed off again. Their layouts build byte for byte (24 files, in the development build and in the release run).
+- ``make handoff`` for all seven revisions. Only ``a_spare`` and ``b_spare`` were built, with ``a_eco1`` and ``b_eco1`` for the comparison.
+- A metal-only ECO with the spares. This release places them and checks them as built; the next release is to wire them in.
+- The decaps' leakage. The kit gives them no Liberty view, so the power figures leave it out.
+- The slices' mutants 3, 11, 99 and 102 and the tops' 11, 19 and 92 survive the locked bench, as in releases 1.1 and 1.2. The bench is locked for this release.
+- DRC windows outside the draws (DRC coverage, above).

@@ -6,7 +6,7 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 
 ## Status
 
-**Release 1.3: both revisions' tapeout databases, with spare cells and decap fill, signed off at every level.** Release 1.3 lays out release 1.1's patched RTL again at 1.176 ns in both revisions, as `ucu_slice_spare` and `ucu_spare` (A) and `ucu_slice_b_spare` and `ucu_b_spare` (B), with release 1.0's targets (doc/plan.rst, Release 1.3). One netlist serves both revisions, spares included: A's layout sets the scan order and the spare names, and B takes both, so that B differs from A only by sizes and buffers (sign-off's `frozen` logic check of B against A passes at both levels). Each slice has 22 spare groups and each top 32, placed from the logic (the control that late fixes touch most, the T1 loop's forward registers, the register file on `hclk`, and reach groups in every channel that holds logic); each group is an inverter pair, NAND, NOR, AOI, OAI, XOR, buffer and a scan flop on the ungated tree, with its inputs on its own `TIELO`. The spare report (`checks/spare_report.py`, run by make on each final DEF) passes on all four levels, every logic cell within 25 um of a group in a slice and 40 um at a top, and rejects a layout with every other group taken out. Decap cells take 90 to 98% of the fill; no check marks them. All four levels give SIGNOFF PASS with `--record` (29, 30, 29 and 30 checks; run r11), each top holds its release 1.1 footprint (`frozen` pins, outline and ports), `make checks` and the pin comparisons pass on both revisions, each final netlist is proved equal to the patched RTL, and releases 1.0 to 1.2 still build byte for byte (`make check-releases`, 24 files). The clean-checkout release run is in r11 (Clean-checkout release run).
+**Release 1.3: both revisions' tapeout databases, with spare cells and decap fill, signed off at every level.** Release 1.3 lays out release 1.1's patched RTL again at 1.176 ns in both revisions, as `ucu_slice_spare` and `ucu_spare` (A) and `ucu_slice_b_spare` and `ucu_b_spare` (B), with release 1.0's targets (doc/plan.rst, Release 1.3). One netlist serves both revisions, spares included: A's layout sets the scan order and the spare names, and B takes both, so that B differs from A only by sizes and buffers (sign-off's `frozen` logic check of B against A passes at both levels). Each slice has 22 spare groups and each top 32, placed from the logic (the control that late fixes touch most, the T1 loop's forward registers, the register file on `hclk`, and reach groups in every channel that holds logic); each group is an inverter pair, NAND, NOR, AOI, OAI, XOR, buffer and a scan flop on the ungated tree, with its inputs on its own `TIELO`. The spare report (`checks/spare_report.py`, run by make on each final DEF) passes on all four levels, every logic cell within 25 um of a group in a slice and 40 um at a top, and rejects a layout with every other group taken out. Decap cells take 90 to 98% of the fill; no check marks them. All four levels give SIGNOFF PASS with `--record` (29, 30, 29 and 30 checks; run r11), each top holds its release 1.1 footprint (`frozen` pins, outline and ports), `make checks` and the pin comparisons pass on both revisions, each final netlist is proved equal to the patched RTL, and releases 1.0 to 1.2 still build byte for byte (`make check-releases`, 24 files). From a clean checkout of commit `50b9ae1` with an empty build folder, `make signoff RELEASE=1.3` with `--release` rebuilt every level byte for byte as the development build, gave SIGNOFF PASS on all four (30, 31, 30 and 31 checks passed, every recorded figure matched), passed B's frozen checks against A's, `make checks`, the pin comparisons and `make check-releases`, and make exited 0, in 1 h 31 min (r11, Clean-checkout release run). A first attempt at `ee6d688` failed B's frozen checks, because the release's builds had not made the layouts that those checks start from; `make signoff` now builds them first.
 
 | Target (release 1.3) | Limit | Revision A (`ucu_slice_spare` / `ucu_spare`) | Revision B (`ucu_slice_b_spare` / `ucu_b_spare`) | Run |
 |---|---|---|---|---|
@@ -92,6 +92,7 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
+- Release 1.3: all four levels ran every sign-off check with `--record` on the development build, and again with `--release` from a clean checkout, on the same files byte for byte (r11). B's netlists are held to A's by the second configurations' `frozen` checks. The spare report runs on every final DEF, and its self-test fails on a layout with every other group taken out. Decap cells are in no project check's timing or power, since the kit gives them no Liberty view; sign-off's `routing`, `drc` and `lvs` pass with them in place. DRC draws (seeds 2 to 8 on the slices, seeds 2 to 7 on the tops) passed; still unjudged: 45 of 140 windows of `ucu_slice_spare`, 34 of 126 of `ucu_slice_b_spare`, 399 of 798 of `ucu_spare` and 385 of 741 of `ucu_b_spare`; the tops' last seeds still added 15 to 35 windows each. No metal-only ECO with the spares was tried; that is the next release's work. Mutant survivors are as in release 1.1: 3, 11, 99 and 102 at the slices and 11, 19 and 92 at the tops, with 22 as well at the release bars.
 - Release 1.2: both grade levels ran every sign-off check with `--record` (r10). The top's first whole run failed two items (fixed) and its second was spoilt by a rebuild of the grade's sources while it ran; the third passed. A fresh clone built every level byte for byte and passed both levels with `--release` (r10). The grade's DRC was judged only by the whole runs' draws: 90 of 126 windows of `ucu_slice_b950` and 592 of 741 of `ucu_b950` are unjudged. The mean clock arrival at TT was not computed. Releases 1.0 and 1.1 were not signed off again; their configurations changed only by splitting included files, and their layouts build byte for byte.
 - Release 1.2's flow reads `constraints/ucu_flow.sdc` at the top only, which holds `test_mode` at 0 and leaves `scan_en`'s setup untimed in the flow; no sign-off mode or hand-off view reads it, and the shift mode times `scan_en` at 10 ns.
 - Every sign-off check ran in full on all four levels of release 1.0, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08), and on both ECO levels of release 1.1 with `--record` (r09). All six levels ran again with `--release` from a clean checkout of release 1.1 (r09).
