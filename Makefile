@@ -583,14 +583,14 @@ path-classes:
 	$(call layout_run,checks/path_classes.tcl,$(BUILD)/$(CLASS_LEVEL)/logs/$(class_name).log)
 	@cat $(BUILD)/$(CLASS_LEVEL)/reports/$(class_name).txt
 
-# Releases 1.0, 1.1 and 1.2 still build byte for byte: their eight levels
-# are rebuilt, and the final DEF, GDS and netlist of each are compared with
-# the checksums of the clean-checkout release runs that built them (runs r09
-# and r10). The self-test alters one recorded checksum in each file, which
+# Releases 1.0 to 1.3 still build byte for byte: their twelve levels are
+# rebuilt, and the final DEF, GDS and netlist of each are compared with the
+# checksums of the clean-checkout release runs that built them (runs r09,
+# r10 and r11). The self-test alters one recorded checksum in each file, which
 # the comparison must reject.
-RELEASE_SUMS := runs/releases_1_0_1_1.sha256 runs/release_1_2.sha256
+RELEASE_SUMS := runs/releases_1_0_1_1.sha256 runs/release_1_2.sha256 runs/release_1_3.sha256
 .PHONY: check-releases check-releases-selftest
-check-releases: $(release_builds_1.1) $(release_builds_1.2)
+check-releases: $(release_builds_1.1) $(release_builds_1.2) $(release_builds_1.3)
 	@status=0; for sums in $(RELEASE_SUMS); do \
 	  python3 checks/release_sums.py check --flow $(BUILD) --sums $$sums || status=1; \
 	done; exit $$status
