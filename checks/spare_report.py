@@ -5,6 +5,8 @@ Lists every spare group (spare_NN_<role>, 13 cells) with its clock, place and
 cells, checks that each group is complete and wired as the flow builds it, and
 with --reach checks that every logic cell lies within that distance of a
 complete group. Also sums the fill (DECAP and FILLER cells) for the run record.
+After a metal-only ECO, --changes accounts for every spare as free or used as
+the change list says, and --marks checks the do-not-touch marks.
 Exit 0 only when the last line of the report is SPARES PASS.
 """
 
@@ -36,6 +38,7 @@ TIE_DRIVER = ("lo", "L")
 CLOCK_PIN = ("flop", "CLK")
 SPARE_NAME = re.compile(r"spare_(\d{2,})_([A-Za-z0-9]+)$")
 GROUP_NAME = re.compile(r"spare_\d{2,}$")
+TIE_NET_NAME = re.compile(r"spare_\d{2,}_tie$")
 MAX_SPREAD_UM = 20.0
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 PHYSICAL_SUBCLASSES = ("WELLTAP", "SPACER", "ANTENNACELL")
@@ -294,6 +297,62 @@ def read_expect(path):
     return groups
 
 
+class Change:
+    __slots__ = ("line", "kind", "instance", "pin", "before", "after")
+
+    def __init__(self, line, kind, instance, pin, before, after):
+        self.line, self.kind, self.instance, self.pin = line, kind, instance, pin
+        self.before, self.after = before, after
+
+    def text(self):
+        return "line %d (%s %s %s %s %s)" % (
+            self.line, self.kind, self.instance, self.pin, self.before, self.after)
+
+
+def read_changes(path):
+    changes = []
+    seen = {}
+    for number, line in enumerate(read_text(path, "change list").splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5 or words[0] not in ("spare", "pin"):
+            raise CannotRun("%s:%d: cannot parse (want 'spare|pin INSTANCE PIN BEFORE AFTER'): %s" % (
+                path, number, line.strip()))
+        if any("\\" in word for word in words):
+            raise CannotRun("%s:%d: names must be written without DEF escapes: %s" % (
+                path, number, line.strip()))
+        change = Change(number, *words)
+        place = (change.instance, change.pin)
+        if place in seen:
+            raise CannotRun("%s:%d: %s %s already changed on line %d" % (
+                path, number, change.instance, change.pin, seen[place]))
+        seen[place] = number
+        changes.append(change)
+    if not changes:
+        raise CannotRun("%s lists no changes" % path)
+    return changes
+
+
+def read_marks(path):
+    """Do-not-touch marks: {"inst": {name: (value, line)}, "net": {...}}."""
+    marks = {"inst": {}, "net": {}}
+    for number, line in enumerate(read_text(path, "marks").splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split()
+        if (len(words) != 3 or words[0] not in marks or words[2] not in ("0", "1")
+                or not words[1].startswith("spare_")):
+            raise CannotRun("%s:%d: cannot parse (want 'inst|net spare_NAME 0|1'): %s" % (
+                path, number, line.strip()))
+        table = marks[words[0]]
+        if words[1] in table:
+            raise CannotRun("%s:%d: %s %s already marked on line %d" % (
+                path, number, words[0], words[1], table[words[1]][1]))
+        table[words[1]] = (int(words[2]), number)
+    return marks
+
+
 # ---------------------------------------------------------------- checks
 
 class Checker:
@@ -368,11 +427,26 @@ class Checker:
             stages += 1
             index = next_index
 
-    def check_group(self, group, members, expected):
-        """Returns a dict with the group's figures and its faults."""
+    def net_name(self, key, pin):
+        index = self.net_of(key, pin)
+        return "-" if index is None else unescape(self.design.nets[index][0])
+
+    def check_group(self, group, members, expected, listed=None):
+        """Returns a dict with the group's figures and its faults.
+
+        listed maps a used cell to its changed pins; those pins are checked
+        against the change list instead of the flow's wiring.
+        """
         design, macros = self.design, self.macros
         components = design.components
+        listed = listed or {}
         faults = []
+        faulty = set()
+
+        def fault(role, text):
+            faults.append(text)
+            faulty.add(role)
+
         cells = []
         present = 0
         boxes = []
@@ -388,10 +462,10 @@ class Checker:
             cells.append((role, key))
             raw, master, status, x, y, orient = component
             if not MASTER_RES[role].match(master):
-                faults.append("%s is %s, not %s" % (role, master, ROLES[role][0].replace("\\d+", "<n>")))
+                fault(role, "%s is %s, not %s" % (role, master, ROLES[role][0].replace("\\d+", "<n>")))
             box = self.box(key)
             if box is None:
-                faults.append("%s is not placed (%s)" % (role, status))
+                fault(role, "%s is not placed (%s)" % (role, status))
             else:
                 boxes.append(box)
         missing = [role for role, key in cells if key is None]
@@ -400,8 +474,9 @@ class Checker:
                           else "missing cells: %s" % " ".join(missing))
         for role, key in members.items():
             if role not in ROLES:
-                faults.append("unknown role %s (%s)" % (role, components.get(key, (key,))[0]))
+                fault(role, "unknown role %s (%s)" % (role, components.get(key, (key,))[0]))
         key_of = dict(cells)
+        changed = {key: listed[key] for key in key_of.values() if key in listed}
 
         # Tie net: the lo cell's L drives every input, and nothing outside the group
         tie = None
@@ -414,24 +489,26 @@ class Checker:
         if lo:
             tie = self.net_of(lo, "L")
             if tie is None:
-                faults.append("lo L is unconnected")
+                fault("lo", "lo L is unconnected")
         for role, (_, inputs, _) in ROLES.items():
             key = key_of.get(role)
             if not key:
                 continue
             for pin in inputs:
+                if pin in changed.get(key, ()):
+                    continue
                 if (key, pin) in design.doubled:
-                    faults.append("%s %s is on more than one net" % (role, pin))
+                    fault(role, "%s %s is on more than one net" % (role, pin))
                 net = self.net_of(key, pin)
                 if net is None:
-                    faults.append("%s %s is unconnected, not on the tie net" % (role, pin))
+                    fault(role, "%s %s is unconnected, not on the tie net" % (role, pin))
                 elif tie is not None and net != tie:
-                    faults.append("%s %s is on net %s, not on the tie net %s" % (
+                    fault(role, "%s %s is on net %s, not on the tie net %s" % (
                         role, pin, design.nets[net][0], design.nets[tie][0]))
         if tie is not None:
             others = [c for c in design.nets[tie][1] if c not in allowed]
             if others:
-                faults.append("tie net %s also connects %s%s" % (
+                fault("lo", "tie net %s also connects %s%s" % (
                     design.nets[tie][0], ", ".join(self.describe(c) for c in others[:4]),
                     " and %d more" % (len(others) - 4) if len(others) > 4 else ""))
 
@@ -441,12 +518,14 @@ class Checker:
             if not key:
                 continue
             for pin in outputs:
+                if pin in changed.get(key, ()):
+                    continue
                 net = self.net_of(key, pin)
                 if net is None:
                     continue
                 others = [c for c in design.nets[net][1] if c != (key, pin)]
                 if others:
-                    faults.append("%s %s is not open: net %s connects %s%s" % (
+                    fault(role, "%s %s is not open: net %s connects %s%s" % (
                         role, pin, design.nets[net][0], ", ".join(self.describe(c) for c in others[:3]),
                         " and %d more" % (len(others) - 3) if len(others) > 3 else ""))
 
@@ -455,23 +534,54 @@ class Checker:
         clock_net = None
         stages = 0
         flop = key_of.get("flop")
-        if flop:
+        if flop and "CLK" not in changed.get(flop, ()):
             index = self.net_of(flop, "CLK")
             if index is None:
-                faults.append("flop CLK is unconnected")
+                fault("flop", "flop CLK is unconnected")
             else:
                 clock_net = design.nets[index][0]
-                port, stages, fault = self.trace_clock(index)
-                if fault:
-                    faults.append(fault)
+                port, stages, trouble = self.trace_clock(index)
+                if trouble:
+                    fault("flop", trouble)
                 elif port not in self.clock_ports:
-                    faults.append("flop CLK traces to port %s, not a clock port (%s)" % (
+                    fault("flop", "flop CLK traces to port %s, not a clock port (%s)" % (
                         port, " ".join(sorted(self.clock_ports))))
                     clock = port
                 else:
                     clock = port
         if expected and clock and clock != expected[1]:
-            faults.append("clock is %s, listed as %s" % (clock, expected[1]))
+            fault("flop", "clock is %s, listed as %s" % (clock, expected[1]))
+
+        # Used cells: every listed pin where the change list puts it
+        used = []
+        wrong_lines = set()
+        tie_name = "%s_tie" % group
+        for role, key in cells:
+            if key not in changed:
+                continue
+            used.append(role)
+            macro = macros[components[key][1]]
+            _, inputs, outputs = ROLES[role]
+            for pin, change in sorted(changed[key].items()):
+                count = len(faults)
+                built = (tie_name if pin in inputs or (role, pin) == TIE_DRIVER
+                         else "-" if pin in outputs else None)
+                if pin not in macro.pins:
+                    fault(role, "%s has no pin %s, change list %s" % (macro.name, pin, change.text()))
+                elif (key, pin) in design.doubled:
+                    fault(role, "%s %s is on more than one net" % (role, pin))
+                elif change.before == change.after:
+                    fault(role, "change list %s moves nothing" % change.text())
+                elif built is not None and change.before != built:
+                    fault(role, "%s %s is built %s, not %s as change list %s says" % (
+                        role, pin, "open" if built == "-" else "on %s" % built,
+                        "open" if change.before == "-" else "on %s" % change.before, change.text()))
+                else:
+                    wrong = misplaced(self.net_name(key, pin), change)
+                    if wrong:
+                        fault(role, "%s %s %s" % (role, pin, wrong))
+                if len(faults) > count:
+                    wrong_lines.add(change.line)
 
         centre = size = None
         if boxes:
@@ -482,15 +592,30 @@ class Checker:
             centre = ((x0 + x1) / 2, (y0 + y1) / 2)
             size = (x1 - x0, y1 - y0)
             if size[0] > MAX_SPREAD_UM or size[1] > MAX_SPREAD_UM:
-                faults.append("cells spread over %.3f x %.3f um, more than %g um" % (
+                fault(None, "cells spread over %.3f x %.3f um, more than %g um" % (
                     size[0], size[1], MAX_SPREAD_UM))
         return {"name": group, "cells": cells, "present": present, "faults": faults,
+                "faulty": faulty, "used": used, "wrong_lines": wrong_lines,
                 "clock": clock, "clock_net": clock_net, "stages": stages,
                 "centre": centre, "size": size, "expected": expected}
 
 
-def reach_check(checker, centres, reach):
-    """Worst distance of a logic cell to the nearest centre, and the cells beyond reach."""
+def misplaced(now, change):
+    """None when a pin is on the net that its change puts it on, else the fault."""
+    if now == change.after:
+        return None
+    where = "open" if now == "-" else "on %s" % now
+    if now == change.before:
+        where = "still " + where
+    return "is %s, not %s as change list %s says" % (
+        where, "open" if change.after == "-" else "on %s" % change.after, change.text())
+
+
+def reach_check(checker, centres, reach, used=()):
+    """Worst distance of a logic cell to the nearest centre, and the cells beyond reach.
+
+    Used spares count as logic cells.
+    """
     design, macros = checker.design, checker.macros
     bins = {}
     for cx, cy in centres:
@@ -502,7 +627,7 @@ def reach_check(checker, centres, reach):
     logic = unplaced = 0
     physical = {}
     for key, (raw, master, status, x, y, orient) in design.components.items():
-        if master.startswith(PHYSICAL_PREFIXES) or SPARE_NAME.match(key):
+        if master.startswith(PHYSICAL_PREFIXES) or (SPARE_NAME.match(key) and key not in used):
             continue
         macro = macros[master]
         kind = physical.get(master)
@@ -558,10 +683,128 @@ def fmt_um(value):
     return "%.3f" % value
 
 
+def check_changes(checker, changes):
+    """Sorts the change list: the used spares' pins, faults, and the pin lines with their faults."""
+    design, macros = checker.design, checker.macros
+    listed = {}
+    faults = []
+    pin_changes = []
+    for change in changes:
+        component = design.components.get(change.instance)
+        if change.kind == "spare":
+            match = SPARE_NAME.match(change.instance)
+            if not match or match.group(2) not in ROLES:
+                faults.append("%s: %s is not a spare cell (spare_NN_<role>)" % (change.text(), change.instance))
+            elif component is None:
+                faults.append("%s: the DEF holds no %s" % (change.text(), change.instance))
+            else:
+                listed.setdefault(change.instance, {})[change.pin] = change
+            continue
+        fault = None
+        if change.instance.startswith("spare_"):
+            fault = "%s: %s is a spare cell, listed in a pin line" % (change.text(), change.instance)
+        elif component is None:
+            fault = "%s: the DEF holds no %s" % (change.text(), change.instance)
+        elif change.pin not in macros[component[1]].pins:
+            fault = "%s: %s has no pin %s" % (change.text(), component[1], change.pin)
+        elif (change.instance, change.pin) in design.doubled:
+            fault = "%s %s is on more than one net" % (change.instance, change.pin)
+        elif change.before == change.after:
+            fault = "change list %s moves nothing" % change.text()
+        else:
+            wrong = misplaced(checker.net_name(change.instance, change.pin), change)
+            if wrong:
+                fault = "%s %s %s" % (change.instance, change.pin, wrong)
+        if fault:
+            faults.append(fault)
+        pin_changes.append((change, fault))
+    return listed, faults, pin_changes
+
+
+def check_marks(design, marks, used_keys):
+    """Faults, each spare instance's mark, the instances whose mark is wrong, and the unjudged spare nets."""
+    faults = []
+    mark_of = {}
+    wrong_marks = set()
+    instances, nets = marks["inst"], marks["net"]
+    for key, component in design.components.items():
+        if not key.startswith("spare_"):
+            continue
+        entry = instances.get(key)
+        if entry is None:
+            faults.append("instance %s is missing from the marks" % component[0])
+            wrong_marks.add(key)
+            continue
+        value, number = entry
+        mark_of[key] = value
+        match = SPARE_NAME.match(key)
+        role = match.group(2) if match else None
+        if role == "flop":
+            if value:
+                # Used flops too: the mark would still stop the clock tree builder
+                faults.append("spare flop %s is marked do-not-touch (line %d), which stops the clock tree builder" % (
+                    key, number))
+                wrong_marks.add(key)
+        elif key not in used_keys and role in ROLES and not value:
+            faults.append("free spare cell %s is not marked do-not-touch (line %d)" % (key, number))
+            wrong_marks.add(key)
+    for name, (_, number) in sorted(instances.items(), key=lambda item: item[1][1]):
+        if name not in design.components:
+            faults.append("line %d marks instance %s, which the DEF does not hold" % (number, name))
+
+    spare_nets = set()
+    other = []
+    for raw, _, _ in design.nets:
+        name = unescape(raw)
+        if not name.startswith("spare_"):
+            continue
+        spare_nets.add(name)
+        entry = nets.get(name)
+        if entry is None:
+            faults.append("net %s is missing from the marks" % raw)
+            continue
+        value, number = entry
+        if TIE_NET_NAME.match(name) and name[:-len("tie")] + "lo" not in used_keys:
+            if not value:
+                faults.append("tie net %s is not marked do-not-touch (line %d)" % (name, number))
+        else:
+            other.append((name, value))
+    for name, (_, number) in sorted(nets.items(), key=lambda item: item[1][1]):
+        if name not in spare_nets:
+            faults.append("line %d marks net %s, which the DEF does not hold" % (number, name))
+    return faults, mark_of, wrong_marks, other
+
+
+def used_section(design, results, listed, mark_of):
+    lines = ["", "Used spare cells (pin: before -> after)"]
+    for r in results:
+        for role, key in r["cells"]:
+            if key not in listed:
+                continue
+            pins = "; ".join("%s: %s -> %s" % (pin, change.before, change.after)
+                             for pin, change in sorted(listed[key].items()))
+            mark = "" if mark_of is None else "  mark %s" % mark_of.get(key, "missing")
+            lines.append("    %-26s %-24s %s%s" % (design.components[key][0], design.components[key][1], pins, mark))
+    if not listed:
+        lines.append("    none")
+    lines.append("")
+    lines.append("Groups that lost cells")
+    for r in results:
+        if r["used"]:
+            lines.append("    %s  %d of %d cells used (%s), %s" % (
+                r["name"], len(r["used"]), r["present"], " ".join(r["used"]),
+                "faults listed above" if r["faults"] else "the rest free"))
+    if not listed:
+        lines.append("    none")
+    return lines
+
+
 def run(args):
     lines = []
     macros = read_lefs(args.lef)
     expect = read_expect(args.expect) if args.expect else None
+    changes = read_changes(args.changes) if args.changes else None
+    marks = read_marks(args.marks) if args.marks else None
     design = read_def(args.def_file)
     absent = sorted(m for m in design.master_count if m not in macros)
     if absent:
@@ -594,7 +837,9 @@ def run(args):
         raise CannotRun("no spare groups in %s" % args.def_file)
     order = sorted(members, key=lambda g: (int(g.split("_")[1]), g))
 
-    results = [checker.check_group(g, members[g], expect.get(g) if expect else None) for g in order]
+    listed, change_faults, pin_changes = check_changes(checker, changes or [])
+    used_keys = set(listed)
+    results = [checker.check_group(g, members[g], expect.get(g) if expect else None, listed) for g in order]
     unlisted = []
     if expect:
         for result in results:
@@ -603,14 +848,22 @@ def run(args):
                 unlisted.append(result["name"])
     missing = [r for r in results if r["present"] == 0]
     broken = [r for r in results if r["present"] and r["faults"]]
-    complete = [r for r in results if not r["faults"]]
-    if not complete and not missing and not broken:
+    complete = [r for r in results if not r["faults"] and not r["used"]]
+    depleted = [r for r in results if r["used"]]
+    if not complete and not missing and not broken and not depleted:
         raise CannotRun("no spare groups in %s" % args.def_file)
 
     reach = None
     if args.reach is not None:
-        reach = reach_check(checker, [r["centre"] for r in complete], args.reach)
+        reach = reach_check(checker, [r["centre"] for r in complete], args.reach, used_keys)
     fill, share = fill_summary(design, macros)
+    mark_faults, mark_of, wrong_marks, other_nets = (
+        check_marks(design, marks, used_keys) if marks else ([], {}, set(), []))
+    free = {role: 0 for role in ROLE_ORDER}
+    for r in results:
+        for role, key in r["cells"]:
+            if key and key not in used_keys and key not in wrong_marks and role not in r["faulty"]:
+                free[role] += 1
 
     # Report
     lines.append("Spare-cell report of %s (design %s, %d units per um)" % (
@@ -619,10 +872,16 @@ def run(args):
     lines.append("List of groups: %s" % (("%s (%d groups)" % (args.expect, len(expect))) if expect else "none"))
     lines.append("Reach: %s" % ("%g um" % args.reach if args.reach is not None else "not checked"))
     lines.append("Clock ports: %s" % " ".join(sorted(checker.clock_ports)))
+    if changes:
+        lines.append("Change list: %s (%d spare lines on %d cells, %d pin lines on other cells)" % (
+            args.changes, len(changes) - len(pin_changes), len(listed), len(pin_changes)))
+    if marks:
+        lines.append("Marks: %s (%d instances, %d nets)" % (args.marks, len(marks["inst"]), len(marks["net"])))
     lines.append("")
     lines.append("Groups (centre and box in um; cell locations are lower-left corners in um)")
     for r in results:
-        state = "COMPLETE" if not r["faults"] else ("MISSING" if r["present"] == 0 else "BROKEN")
+        state = ("MISSING" if r["present"] == 0 else "BROKEN" if r["faults"]
+                 else "USED" if r["used"] else "COMPLETE")
         head = "%s  %s  clock %s" % (r["name"], state, r["clock"] or "-")
         if r["centre"]:
             head += "  centre (%s, %s)  box %s x %s" % (
@@ -643,16 +902,44 @@ def run(args):
             raw, master, status, x, y, orient = design.components[key]
             place = ("(%s, %s) %s %s" % (fmt_um(x / checker.dbu), fmt_um(y / checker.dbu), orient, status)
                      if x is not None else status)
-            lines.append("    %-6s %-24s %-26s %s" % (role, master, raw, place))
+            line = "    %-6s %-24s %-26s %s" % (role, master, raw, place)
+            if key in listed:
+                line += "  used"
+            if marks:
+                line += "  mark %s" % mark_of.get(key, "missing")
+            lines.append(line)
         for fault in r["faults"]:
             lines.append("    ERROR %s: %s" % (r["name"], fault))
+    if changes:
+        lines += used_section(design, results, listed, mark_of if marks else None)
+        lines.append("")
+        lines.append("Pin changes on other cells")
+        for change, fault in pin_changes:
+            lines.append("    line %-4d %s %s: %s -> %s  %s" % (
+                change.line, change.instance, change.pin, change.before, change.after,
+                "FAULT" if fault else "as listed"))
+        if not pin_changes:
+            lines.append("    none")
+    if marks and other_nets:
+        lines.append("")
+        lines.append("Spare nets whose marks are not judged (used tie cells and others)")
+        lines += ["    %s  mark %d" % item for item in other_nets]
     errors = ["ERROR %s: %s" % (r["name"], f) for r in results for f in r["faults"]]
     errors += ["ERROR %s" % s for s in stray]
+    errors += ["ERROR change list: %s" % f for f in change_faults]
+    errors += ["ERROR marks: %s" % f for f in mark_faults]
+    wrong_lines = set(c.line for c, fault in pin_changes if fault)
+    for r in results:
+        wrong_lines |= r["wrong_lines"]
+    for change in changes or []:
+        if change.kind == "spare" and change.instance not in used_keys:
+            wrong_lines.add(change.line)
 
     summary = ["", "Summary"]
-    summary.append("groups: %d found, %d complete, %d broken, %d missing%s" % (
+    summary.append("groups: %d found, %d complete, %d broken, %d missing%s%s" % (
         len(results), len(complete), len(broken), len(missing),
-        ", %d listed, %d unlisted" % (len(expect), len(unlisted)) if expect else ""))
+        ", %d listed, %d unlisted" % (len(expect), len(unlisted)) if expect else "",
+        ", %d with used cells" % len(depleted) if changes else ""))
     clocks = {}
     for r in complete:
         clocks[r["clock"]] = clocks.get(r["clock"], 0) + 1
@@ -660,6 +947,16 @@ def run(args):
         ", ".join("%s %d" % item for item in sorted(clocks.items())) or "none"))
     if stray:
         summary.append("stray spare instances: %d" % len(stray))
+    if changes:
+        summary.append("change list: %d lines, %d as listed, %d not; %d spare cells used in %d groups" % (
+            len(changes), len(changes) - len(wrong_lines), len(wrong_lines), len(used_keys), len(depleted)))
+    if changes or marks:
+        summary.append("free spare cells: %d (%s)" % (
+            sum(free.values()), ", ".join("%s %d" % (role, free[role]) for role in ROLE_ORDER)))
+    if marks:
+        used_marks = [mark_of.get(key) for key in sorted(used_keys)]
+        summary.append("marks: %d faults; used cells %d marked, %d unmarked" % (
+            len(mark_faults), used_marks.count(1), used_marks.count(0)))
     if reach is not None:
         if reach["worst_cell"] is None:
             summary.append("reach %g um: no placed logic cells" % args.reach)
@@ -678,7 +975,8 @@ def run(args):
     if design.wildcards:
         summary.append("note: %d net connections use the '*' wildcard and were not followed" % design.wildcards)
 
-    failed = bool(missing or broken or stray or unlisted or (reach is not None and reach["beyond"]))
+    failed = bool(missing or broken or stray or unlisted or (reach is not None and reach["beyond"])
+                  or wrong_lines or change_faults or mark_faults)
     figures = "%d of %d groups complete, %d groups missing, %d broken" % (
         len(complete), len(results), len(missing), len(broken))
     if expect:
@@ -691,6 +989,11 @@ def run(args):
         else:
             figures += "; reach %g um: worst %s um, %d cells beyond reach" % (
                 args.reach, "%.2f" % reach["worst"] if reach["worst"] != math.inf else "inf", reach["beyond"])
+    if changes:
+        figures += "; %d used cells in %d groups; change list: %d of %d lines not as listed" % (
+            len(used_keys), len(depleted), len(wrong_lines), len(changes))
+    if marks:
+        figures += "; marks: %d faults" % len(mark_faults)
     verdict = "SPARES %s: %s" % ("FAIL" if failed else "PASS", figures)
     return lines, errors, summary, verdict, failed
 
@@ -704,6 +1007,10 @@ def main():
     parser.add_argument("--expect", metavar="FILE", help="the flow's list of groups: spare_NN REGION CLOCK X Y")
     parser.add_argument("--reach", type=float, metavar="UM",
                         help="every logic cell within UM of a complete group (final layouts)")
+    parser.add_argument("--changes", metavar="FILE",
+                        help="the ECO's resolved change list: KIND INSTANCE PIN BEFORE AFTER")
+    parser.add_argument("--marks", metavar="FILE",
+                        help="do-not-touch marks of the spare instances and nets: inst|net NAME 0|1")
     parser.add_argument("--clock-ports", default="clk hclk", metavar="'PORT ...'",
                         help="top-level input ports that may clock a spare flop (default: clk hclk)")
     args = parser.parse_args()
