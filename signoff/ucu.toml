@@ -1,5 +1,5 @@
 # Pointer-UCU unit top level, revision A outline
-include = ["signoff/ucu.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml", "signoff/bumps_a.toml"]
+include = ["signoff/ucu.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_spill_bit63.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml", "signoff/bumps_a.toml"]
 design = "designs/ucu.json"
 
 # A trial layout can be judged from another folder with -D layout=FOLDER

@@ -1,5 +1,5 @@
 # Pointer-UCU unit top level, revision B outline: A's netlist on a shorter die
-include = ["signoff/ucu_b.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml", "signoff/bumps_b.toml"]
+include = ["signoff/ucu_b.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_spill_bit63.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml", "signoff/bumps_b.toml"]
 design = "designs/ucu.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # Pointer-UCU unit top level, release 1.2: the 950 MHz grade on the revision
 # B outline, a new synthesis of release 1.1's RTL laid out again
-include = ["signoff/ucu_b950.limits.toml", "signoff/ucu_common.toml", "signoff/eco1_bench.toml", "signoff/bumps_b.toml"]
+include = ["signoff/ucu_b950.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_spill_bit63.toml", "signoff/eco1_bench.toml", "signoff/bumps_b.toml"]
 design = "designs/ucu_b950.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # Pointer-UCU unit top level, release 1.1 on revision B: the end marker's
 # spill word count, as an ECO on release 1.0's routed top
-include = ["signoff/ucu_b.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml", "signoff/eco1_bench.toml", "signoff/bumps_b.toml", "signoff/ucu_b_eco1_common.toml"]
+include = ["signoff/ucu_b.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_spill_bit63.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml", "signoff/eco1_bench.toml", "signoff/bumps_b.toml", "signoff/ucu_b_eco1_common.toml"]
 
 # Release 1.0's cells keep their places, and the pins, ports and outline
 # stay. The ECO removes only the gates and buffers of the old data cones of

@@ -59,9 +59,3 @@ names = ["htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdat
          "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
          "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a subordinate treats NONSEQ and SEQ transfers alike, so htrans[0] is not needed, and COMMAND, the only writable register, has two bits"
-
-# Constant outputs
-[[allow]]
-what = "constant_output"
-names = ["spill_data[63]"]
-reason = "bit 63 of a spill word is 0 by the word's format, and the end marker's data is 0 too"

@@ -1,6 +1,6 @@
 # Pointer-UCU unit top level, release 1.1 on revision A: the end marker's
 # spill word count, as an ECO on release 1.0's routed top
-include = ["signoff/ucu.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml", "signoff/eco1_bench.toml", "signoff/bumps_a.toml"]
+include = ["signoff/ucu.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_spill_bit63.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml", "signoff/eco1_bench.toml", "signoff/bumps_a.toml"]
 design = "designs/ucu_eco1.json"
 
 [vars]

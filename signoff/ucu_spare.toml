@@ -1,6 +1,6 @@
 # Pointer-UCU unit top level, release 1.3 on revision A: the tapeout
 # database of release 1.1's function, with spare cell groups and decap fill
-include = ["signoff/ucu_spare.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml",
+include = ["signoff/ucu_spare.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_spill_bit63.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml",
            "signoff/eco1_bench.toml", "signoff/bumps_a.toml"]
 design = "designs/ucu_spare.json"
 
