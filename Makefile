@@ -75,7 +75,7 @@ sdc_for = $(if $(filter $(GRADE_LEVELS),$(1)),$(BUILD)/$(1)/constraints.sdc,cons
 # Outline revision B: the levels of A with a _b suffix, the same netlists,
 # and A's final layouts as references for pins and scan chains. The 950 MHz
 # grade's levels have a _b950 suffix.
-base_level = $(patsubst %_b,%,$(patsubst %_b950,%,$(patsubst %_eco1,%,$(patsubst %_spare,%,$(1)))))
+base_level = $(patsubst %_b,%,$(patsubst %_b950,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(patsubst %_spare,%,$(1))))))
 A_LEVELS := ucu_slice ucu
 B_LEVELS := ucu_slice_b ucu_b
 LEVELS := $(A_LEVELS) $(B_LEVELS)
@@ -223,6 +223,7 @@ $(foreach level,$(LEVELS),$(eval $(call picture,$(level))))
 # Release 1.1, an ECO on the routed tops
 include eco/eco1.mk
 
+
 # Views of the placed slice for the top: an abstract, and a timing model
 # per corner, each written in a session of its own from constraints
 # without driving cells
@@ -255,6 +256,9 @@ $(foreach level,ucu_slice ucu_slice_b ucu_slice_b950,$(eval $(call slice_views,$
 # Release 1.3's stages and spare checks
 include checks/spares.mk
 include flow/spare_stages.mk
+
+# Release 1.4, a metal-only ECO on the tapeout tops
+include eco/eco2.mk
 
 # Short names
 slice-synth: $(BUILD)/ucu_slice/1_synth.v
@@ -352,18 +356,20 @@ spare-ci: $(BUILD)/ucu_slice_spare/reports/spares_final.txt
 
 # The project's own checks, on the final outputs of one revision as they
 # stand (REV=a or REV=b, a_eco1 or b_eco1 for release 1.1's tops, b950 for
-# release 1.2's grade, a_spare or b_spare for release 1.3), each into its own folder. They rebuild none of them,
+# release 1.2's grade, a_spare or b_spare for release 1.3, a_eco2 or b_eco2
+# for release 1.4's tops on release 1.3's slices), each into its own folder. They rebuild none of them,
 # since a layout run may be writing there. `make checks` runs them on every
 # revision, and the pin comparisons.
 REV ?= a
-REVISIONS := a b a_eco1 b_eco1 b950 a_spare b_spare
+REVISIONS := a b a_eco1 b_eco1 b950 a_spare b_spare a_eco2 b_eco2
 rev_check = $(if $(filter $(REV),$(REVISIONS)),,$(error REV must be one of $(REVISIONS)))
-slice_suffix = $(rev_check)$(if $(filter b950,$(REV)),_b950,$(if $(filter b%,$(REV)),_b))$(if $(filter %_spare,$(REV)),_spare)
+outline_suffix = $(rev_check)$(if $(filter b950,$(REV)),_b950,$(if $(filter b%,$(REV)),_b))
+slice_suffix = $(outline_suffix)$(if $(filter %_spare %_eco2,$(REV)),_spare)
 SLICE_LEVEL = ucu_slice$(slice_suffix)
-TOP_LEVEL = ucu$(slice_suffix)$(if $(filter %_eco1,$(REV)),_eco1)
+TOP_LEVEL = $(if $(filter %_eco2,$(REV)),ucu$(outline_suffix)_eco2,ucu$(slice_suffix)$(if $(filter %_eco1,$(REV)),_eco1))
 # The grade's constraints start with its period, and its RTL is release 1.1's
 check_sdc_prefix = $(if $(filter b950,$(REV)),$(GRADE_SDC))
-check_rtl_dir = $(if $(filter b950,$(REV)),$(GRADE_SRC),$(if $(filter %_eco1 %_spare,$(REV)),$(GRADE_BASE)))
+check_rtl_dir = $(if $(filter b950,$(REV)),$(GRADE_SRC),$(if $(filter %_eco1 %_spare,$(REV)),$(GRADE_BASE),$(if $(filter %_eco2,$(REV)),$(ECO2_SRC))))
 CHECK_RTL = $(if $(check_rtl_dir),$(addprefix $(check_rtl_dir)/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL)),$(SIM_RTL))
 CHECK_DIR = build/checks/$(REV)
 CHECKS := check-floorplan check-vt check-flat check-scan check-xcheck
@@ -469,44 +475,51 @@ check-xcheck: check-cell-models
 # on each in turn, then the project's own checks on its revisions. Every
 # part runs, and the run fails unless each level says SIGNOFF PASS and the
 # checks pass. The verdicts are read in a line of their own, so that make -n
-# runs no sign-off. RELEASE chooses the release (1.0, 1.1, 1.2, 1.3, or all).
+# runs no sign-off. RELEASE chooses the release (1.0 to 1.4, or all).
 # A top's levels check reads its slices' own runs, so release 1.1 signs off
 # release 1.0's slices again before its tops. SIGNOFF_FLAGS passes options
 # to each run, such as --record or --release.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 SIGNOFF_FLAGS ?=
 release_levels_1.0 := ucu_slice ucu ucu_slice_b ucu_b
 release_levels_1.1 := ucu_slice ucu_slice_b ucu_eco1 ucu_b_eco1
 release_levels_1.2 := $(GRADE_LEVELS)
 release_levels_1.3 := $(SPARE_LEVELS)
-release_levels_all := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1 $(GRADE_LEVELS) $(SPARE_LEVELS)
+# Release 1.4 signs off release 1.3's slices again under its ECO tops
+release_levels_1.4 := ucu_slice_spare ucu_slice_b_spare $(ECO2_LEVELS)
+release_levels_all := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1 $(GRADE_LEVELS) $(SPARE_LEVELS) $(ECO2_LEVELS)
 # Release 1.1 on B is also held to release 1.1 on A by a second
 # configuration, whose frozen check alone runs
 release_parts_1.1 := ucu_b_eco1_logic
 release_parts_1.3 := ucu_slice_b_spare_logic ucu_b_spare_logic
-release_parts_all := ucu_b_eco1_logic $(release_parts_1.3)
+release_parts_1.4 := ucu_b_eco2_logic
+release_parts_all := ucu_b_eco1_logic $(release_parts_1.3) $(release_parts_1.4)
 release_checks_1.0 := a b
 release_checks_1.1 := a_eco1 b_eco1
 release_checks_1.2 := b950
 release_checks_1.3 := a_spare b_spare
+release_checks_1.4 := a_eco2 b_eco2
 release_checks_all := $(REVISIONS)
 release_builds_1.0 := slice-final slice-views top-final slice-b-final slice-b-views top-b-final
 release_builds_1.1 := $(release_builds_1.0) eco1
 release_builds_1.2 := grade
 release_builds_1.3 := spare
-release_builds_all := $(release_builds_1.1) grade spare
+release_builds_1.4 := spare eco2
+release_builds_all := $(release_builds_1.1) grade spare eco2
 release_pins_1.0 := ucu_slice:ucu_slice_b ucu:ucu_b
 release_pins_1.1 := ucu_eco1:ucu_b_eco1
 release_pins_1.2 := ucu_slice_b:ucu_slice_b950 ucu_b_eco1:ucu_b950
 release_pins_1.3 := ucu_slice_spare:ucu_slice_b_spare ucu_spare:ucu_b_spare ucu_slice:ucu_slice_spare ucu_slice_b:ucu_slice_b_spare \
   ucu_eco1:ucu_spare ucu_b_eco1:ucu_b_spare
-release_pins_all := $(release_pins_1.0) $(release_pins_1.1) $(release_pins_1.2) $(release_pins_1.3)
-# Releases 1.2 and 1.3 also rebuild the earlier releases and compare them
-# with their recorded checksums
+release_pins_1.4 := ucu_eco2:ucu_b_eco2 ucu_spare:ucu_eco2:all ucu_b_spare:ucu_b_eco2:all
+release_pins_all := $(release_pins_1.0) $(release_pins_1.1) $(release_pins_1.2) $(release_pins_1.3) $(release_pins_1.4)
+# Releases 1.2 to 1.4 also rebuild the earlier releases and compare them
+# with their recorded checksums, and release 1.4 lists its masks
 release_sums_1.2 := check-releases
 release_sums_1.3 := check-releases
-release_sums_all := check-releases
-$(if $(release_levels_$(RELEASE)),,$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or all))
+release_sums_1.4 := mask-list check-releases
+release_sums_all := mask-list check-releases
+$(if $(release_levels_$(RELEASE)),,$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or all))
 SIGNOFF_LEVELS := $(release_levels_$(RELEASE))
 SIGNOFF_PARTS := $(release_parts_$(RELEASE))
 # The layouts that the levels' frozen checks start from, read from their
