@@ -174,10 +174,14 @@ The slice also sends an end marker on the spill-out port, with ``spill_last`` = 
      - ``spill_data`` of an end marker
    * - 1.0
      - 0
-   * - 1.1
+   * - 1.1 to 1.3
      - Bits 15 to 0 hold the number of spill words of that slice's stream that left on the spill-out port before the marker, modulo 65,536. Bits 63 to 16 are 0.
+   * - 1.4
+     - Bit 63 is 1. Bits 15 to 0 hold the word count as in release 1.1, and bits 62 to 16 are 0.
 
-In release 1.1 each slice has its own count. It is cleared by ``rst_n`` and starts again at 0 after each end marker of its slice, so it counts exactly the words between the previous marker (or the reset) and this one. COMMAND bit 0 does not clear it. The consumer can compare the count with the spill words it received for the stream to detect lost words. End markers are not counted.
+From release 1.1 each slice has its own count. It is cleared by ``rst_n`` and starts again at 0 after each end marker of its slice, so it counts exactly the words between the previous marker (or the reset) and this one. COMMAND bit 0 does not clear it. The consumer can compare the count with the spill words it received for the stream to detect lost words. End markers are not counted.
+
+From release 1.4 bit 63 of ``spill_data`` is the end marker flag. It is 1 on an end marker and 0 on a spill word, and it equals ``spill_last`` in every ``clk`` cycle, idle and reset cycles included. The flag serves a consumer that sorts the beats by ``spill_slice`` into one queue of 64-bit words per slice. Each queue holds its slice's streams one after another, and the word with bit 63 set ends each of them, so the queue needs no 65th bit for ``spill_last``. Words of different slices interleave on the port, and the consumer still needs ``spill_slice`` to sort them. Software can tell from the ID register whether markers carry the flag.
 
 Spill words have the format:
 
@@ -240,7 +244,7 @@ The AHB-Lite port is a subordinate on ``hclk``. A transfer is taken when ``hsel`
      - ID
      - RO
      - no
-     - 0x55430001
+     - 0x55430001 in releases 1.0 to 1.3, 0x55430002 from release 1.4. Bits 31 to 16 are 0x5543 and bits 15 to 0 give the stepping.
    * - 0x004
      - STATUS
      - RO
