@@ -60,6 +60,12 @@ def die_of(path):
     return [int(value) / int(units.group(1)) for value in area.groups()]
 
 
+def grid_of(die):
+    """The number of 10 um windows across and up a die"""
+    x0, y0, x1, y1 = die
+    return math.ceil((x1 - x0) / WINDOW_UM - 1e-9), math.ceil((y1 - y0) / WINDOW_UM - 1e-9)
+
+
 def drc_verdict(folder):
     """The status of the drc check in the folder's report.json, or why there is none"""
     try:
@@ -80,8 +86,7 @@ def main():
     except (OSError, ValueError) as error:
         print(error)
         return 1
-    x0, y0, x1, y1 = args.die
-    grid = (math.ceil((x1 - x0) / WINDOW_UM - 1e-9), math.ceil((y1 - y0) / WINDOW_UM - 1e-9))
+    grid = grid_of(args.die)
     total = grid[0] * grid[1]
     covered = set()
     status = 0
