@@ -18,7 +18,7 @@ export THREADS
 BUILD := build/flow
 
 .PHONY: all ci synth slice-synth top-synth slice-place top-place slice-views slice-check top-check \
-        slice-place-check top-place-check check-selftest slice-equiv slice-bench top-bench eco1-bench grade-bench \
+        slice-place-check top-place-check check-selftest slice-equiv slice-bench top-bench eco1-bench grade-bench eco2-bench \
         slice-early top-early slice-b-early top-b-early slice-b-views versions clean FORCE
 
 all: slice-place top-place
@@ -327,6 +327,8 @@ eco1-bench: eco1-sources
 	$(call signoff_run,ucu_eco1,ucu_eco1_bench) --only lock,design,bench
 grade-bench: eco1-sources grade-sources
 	$(call signoff_run,ucu_b950,ucu_b950_bench) --only lock,design,bench
+eco2-bench: eco2-sources
+	$(call signoff_run,ucu_eco2,ucu_eco2_bench) --only lock,design,bench
 
 slice-early: $(BUILD)/ucu_slice/3_2_detail_place.def
 	$(call signoff_run,ucu_slice,ucu_slice_early) --early $<
@@ -341,7 +343,7 @@ top-b-early: $(BUILD)/ucu/3_2_detail_place.def
 # and the lanes run side by side. Steps that build the same files must
 # share a lane, since their stamps would race. A failed step does not stop
 # the others, and a step after it that needs its result fails in turn.
-CI_LANES := slice-bench top-bench "eco1-bench grade-bench" \
+CI_LANES := slice-bench top-bench "eco1-bench grade-bench eco2-bench" \
   "slice-global slice-detail slice-equiv slice-early slice-b-early slice-place-check check-selftest \
    top-detail top-early top-b-early top-place-check spare-ci"
 
@@ -578,6 +580,10 @@ report-drc:
 	  for folder in $$(ls -d build/drc/$${level}_seed* 2>/dev/null); do runs="$$runs $${folder##*_}=$$folder"; done; \
 	  echo "$$level:"; $${PYTHON_EXE:-python3} checks/drc_windows.py --def $(BUILD)/$$level/6_final.def $$runs || status=1; \
 	done; exit $$status; } | tee build/checks/drc_windows.txt
+
+# Release 1.4's mask list and the DRC coverage of its changed windows
+include checks/masks.mk
+include checks/drc_eco.mk
 
 # Worst setup path of each class at one stage of a level (a report, read
 # to judge a placement): make path-classes CLASS_LEVEL=ucu_b950 CLASS_STAGE=3_2_detail_place

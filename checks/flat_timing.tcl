@@ -143,6 +143,23 @@ set paths $out/${mode}_paths.txt
 report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded > $paths
 report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded >> $paths
 
+# Slack at the end marker's ports and at the read data register's bits 0 and
+# 1, which release 1.4's ECO changes; a constant port has no path
+set report [open $out/${mode}_marker.txt w]
+set ends [list [get_ports spill_last] [get_ports {spill_data[63]}] \
+  [get_pins {u_regs.hrdata\[0\]$_DFFE_PP_/D}] [get_pins {u_regs.hrdata\[1\]$_DFFE_PP_/D}]]
+foreach end $ends {
+  set name [get_full_name $end]
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      set found [find_timing_paths -scenes $scene -path_delay $side -to $end]
+      set slack [expr {[llength $found] ? [format "%.1f ps" [get_property [lindex $found 0] slack]] : "no path"}]
+      puts $report [format "%s %s %s %s: %s" $mode $scene [expr {$side eq "max" ? "setup" : "hold"}] $name $slack]
+    }
+  }
+}
+close $report
+
 # Insertion delay and skew at SS, from each clock port to every flop and
 # macro clock pin, through the slices. Shift holds every clock gate open, so
 # the functional mode alone is measured.

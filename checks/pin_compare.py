@@ -249,7 +249,7 @@ def along_edge(pin):
     return (EDGE_ORDER[pin.edge], y if pin.edge in "EW" else x, pin.name)
 
 
-def compare(pins_a, pins_b):
+def compare(pins_a, pins_b, fixed_edges="NEW"):
     faults = []
     for label, pins in (("A", pins_a), ("B", pins_b)):
         for pin in sorted(pins.values(), key=lambda p: p.name):
@@ -278,7 +278,7 @@ def compare(pins_a, pins_b):
             continue
         if a.box[2:] != b.box[2:]:
             faults.append(f"FAULT pin {name}: size {a.box[2]}x{a.box[3]} in A, {b.box[2]}x{b.box[3]} in B")
-        if a.edge in "NEW" and a.box[:2] != b.box[:2]:
+        if a.edge in fixed_edges and a.box[:2] != b.box[:2]:
             faults.append(f"FAULT pin {name}: {EDGE_NAMES[a.edge]} pin at ({a.box[0]}, {a.box[1]}) in A, "
                           f"({b.box[0]}, {b.box[1]}) in B")
 
@@ -324,7 +324,10 @@ def main():
     parser.add_argument("--a", required=True, help="DEF of revision A")
     parser.add_argument("--b", required=True, help="DEF of revision B")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--all-edges", action="store_true",
+                        help="hold the south pins to their places too, for two layouts of one outline")
     args = parser.parse_args()
+    fixed_edges = "NESW" if args.all_edges else "NEW"
 
     lines = [f"A: {args.a}", f"B: {args.b}"]
     try:
@@ -346,6 +349,7 @@ def main():
     lines.append("die B: ({} {}) ({} {})".format(*die_b))
     lines.append("x from the west edge, y down from the north edge to the pin's NW corner, in DEF units")
     lines.append("supply pins are compared by layer only, since their straps follow the core outline")
+    lines.append("pins held to their places on the edges: " + " ".join(EDGE_NAMES[edge] for edge in fixed_edges))
     lines.append("")
 
     header = ["pin", "edge A", "layer A", "size A", "x A", "y A",
@@ -358,7 +362,7 @@ def main():
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append("")
 
-    faults += compare(pins_a, pins_b)
+    faults += compare(pins_a, pins_b, fixed_edges)
     counts = {}
     for pin in pins_a.values():
         key = "supply" if pin.supply else EDGE_NAMES[pin.edge]

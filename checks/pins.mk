@@ -4,11 +4,12 @@ PINS_FLOW_DIR ?= build/flow
 PINS_CHECK_DIR ?= build/checks
 # Pairs of A's level and B's, release 1.1's top too, release 1.2's grade
 # against revision B's levels of releases 1.0 and 1.1, whose outline it
-# keeps, and release 1.3's levels against each other and against the
-# footprints that they keep
+# keeps, release 1.3's levels against each other and against the
+# footprints that they keep, and release 1.4's tops against each other and,
+# on every edge (a third field, all), against release 1.3's
 PINS_PAIRS := ucu_slice:ucu_slice_b ucu:ucu_b ucu_eco1:ucu_b_eco1 ucu_slice_b:ucu_slice_b950 ucu_b_eco1:ucu_b950 \
   ucu_slice_spare:ucu_slice_b_spare ucu_spare:ucu_b_spare ucu_slice:ucu_slice_spare ucu_slice_b:ucu_slice_b_spare \
-  ucu_eco1:ucu_spare ucu_b_eco1:ucu_b_spare
+  ucu_eco1:ucu_spare ucu_b_eco1:ucu_b_spare ucu_eco2:ucu_b_eco2 ucu_spare:ucu_eco2:all ucu_b_spare:ucu_b_eco2:all
 PIN_COMPARE ?= python3 checks/pin_compare.py
 
 .PHONY: check-pins check-pins-selftest
@@ -17,14 +18,15 @@ check-pins:
 	@mkdir -p $(PINS_CHECK_DIR)
 	@status=0; \
 	for pair in $(PINS_PAIRS); do \
-	  level=$${pair%%:*}; a=$(PINS_FLOW_DIR)/$$level/6_final.def; b=$(PINS_FLOW_DIR)/$${pair##*:}/6_final.def; \
-	  report=$(PINS_CHECK_DIR)/pins_$${level}_$${pair##*:}.txt; rm -f $$report; \
+	  set -- $$(echo $$pair | tr : ' '); level=$$1; other=$$2; edges=$${3:+--all-edges}; \
+	  a=$(PINS_FLOW_DIR)/$$level/6_final.def; b=$(PINS_FLOW_DIR)/$$other/6_final.def; \
+	  report=$(PINS_CHECK_DIR)/pins_$${level}_$$other.txt; rm -f $$report; \
 	  if ! test -s $$a || ! test -s $$b; then \
 	    for file in $$a $$b; do test -s $$file || echo "missing input: $$file"; done; \
 	    echo "$$level pins: FAIL (missing input)"; status=1; continue; \
 	  fi; \
 	  echo "$$level: $$a against $$b"; \
-	  $(PIN_COMPARE) --a $$a --b $$b --report $$report || status=1; \
+	  $(PIN_COMPARE) --a $$a --b $$b --report $$report $$edges || status=1; \
 	done; \
 	exit $$status
 

@@ -11,7 +11,8 @@ HANDOFF_MODES := func shift
 
 # Layout folders of each revision, and of release 1.1, whose tops come
 # from the ECO levels and whose slices are release 1.0's, and of releases
-# 1.2 and 1.3
+# 1.2 and 1.3, and of release 1.4, whose tops come from its ECO levels on
+# release 1.3's slices
 handoff_name_a := A
 handoff_name_b := B
 handoff_name_a_eco1 := A, release 1.1
@@ -19,6 +20,8 @@ handoff_name_b_eco1 := B, release 1.1
 handoff_name_b950 := B, release 1.2 (950 MHz grade)
 handoff_name_a_spare := A, release 1.3 (tapeout database)
 handoff_name_b_spare := B, release 1.3 (tapeout database)
+handoff_name_a_eco2 := A, release 1.4 (metal-only ECO)
+handoff_name_b_eco2 := B, release 1.4 (metal-only ECO)
 handoff_suffix_a :=
 handoff_suffix_b := _b
 handoff_suffix_a_eco1 :=
@@ -26,8 +29,12 @@ handoff_suffix_b_eco1 := _b
 handoff_suffix_b950 := _b950
 handoff_suffix_a_spare := _spare
 handoff_suffix_b_spare := _b_spare
+handoff_suffix_a_eco2 := _spare
+handoff_suffix_b_eco2 := _b_spare
 handoff_level_a_eco1_ucu := ucu_eco1
 handoff_level_b_eco1_ucu := ucu_b_eco1
+handoff_level_a_eco2_ucu := ucu_eco2
+handoff_level_b_eco2_ucu := ucu_b_eco2
 handoff_flow = $(BUILD)/$(or $(handoff_level_$(1)_$(2)),$(2)$(handoff_suffix_$(1)))
 
 # The grade's constraints start with its file, which sets the core period
@@ -166,7 +173,7 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call hando
 	@cat $$@
 endef
 
-HANDOFF_REVISIONS := a b a_eco1 b_eco1 b950 a_spare b_spare
+HANDOFF_REVISIONS := a b a_eco1 b_eco1 b950 a_spare b_spare a_eco2 b_eco2
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 .PHONY: handoff
