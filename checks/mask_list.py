@@ -2,7 +2,6 @@
 """The masks that a metal-only ECO changes: two GDS files of one top, layer by layer."""
 import argparse
 import collections
-import hashlib
 import json
 import os
 import re
@@ -11,6 +10,9 @@ import traceback
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from release_sums import digest as sha256_of  # noqa: E402
 
 from drc_windows import die_of, grid_of
 
@@ -71,14 +73,6 @@ class Layers:
 
 def counted(number, noun):
     return "%d %s%s" % (number, noun, "" if number == 1 else "s")
-
-
-def sha256_of(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def placement_key(layout, instance):
