@@ -83,8 +83,8 @@ $(foreach level,$(ECO2_LEVELS),$(eval $(call picture,$(level))))
 $(foreach level,$(ECO2_LEVELS),$(eval runs/img/$(level)_route.png: $(BUILD)/$(level)/images/8_2_route.png ; cp $$< $$@))
 
 .PHONY: eco2 eco2-a eco2-b
-eco2-a: $(addprefix $(BUILD)/ucu_eco2/,6_final.odb 6_final.v 6_final.gds reports/eco2_wires.txt reports/spares_final.txt)
-eco2-b: $(addprefix $(BUILD)/ucu_b_eco2/,6_final.odb 6_final.v 6_final.gds reports/eco2_wires.txt reports/spares_final.txt)
+eco2-a: $(addprefix $(BUILD)/ucu_eco2/,1_synth.v 6_final.odb 6_final.v 6_final.gds reports/eco2_wires.txt reports/spares_final.txt)
+eco2-b: $(addprefix $(BUILD)/ucu_b_eco2/,1_synth.v 6_final.odb 6_final.v 6_final.gds reports/eco2_wires.txt reports/spares_final.txt)
 eco2: eco2-a eco2-b
 
 # Nets whose wiring the ECO changed, and their layers before and after

@@ -55,6 +55,20 @@ ucu_b_eco1,setup_slack_ns,0.060843
 ucu_b_eco1,synth_cells,16288
 ucu_b_eco1,timed_endpoints,24867
 ucu_b_eco1,wire_length_um,322840
+ucu_b_eco2,bench_vectors_per_cycle,1
+ucu_b_eco2,cell_area_um2,4777.02
+ucu_b_eco2,core_area_um2,70646.7
+ucu_b_eco2,die_area_um2,71632.5
+ucu_b_eco2,excepted_endpoints,186
+ucu_b_eco2,exceptions,12
+ucu_b_eco2,hold_slack_ns,0.006788
+ucu_b_eco2,max_delays_ns,1.176
+ucu_b_eco2,period_ns,1.176
+ucu_b_eco2,power_mw,311.306
+ucu_b_eco2,setup_slack_ns,0.04718
+ucu_b_eco2,synth_cells,16671
+ucu_b_eco2,timed_endpoints,24869
+ucu_b_eco2,wire_length_um,318141
 ucu_b_spare,bench_vectors_per_cycle,1
 ucu_b_spare,cell_area_um2,4777.02
 ucu_b_spare,core_area_um2,70646.7
@@ -83,6 +97,20 @@ ucu_eco1,setup_slack_ns,0.046705
 ucu_eco1,synth_cells,16288
 ucu_eco1,timed_endpoints,24867
 ucu_eco1,wire_length_um,294609
+ucu_eco2,bench_vectors_per_cycle,1
+ucu_eco2,cell_area_um2,4613.56
+ucu_eco2,core_area_um2,76151.7
+ucu_eco2,die_area_um2,77158.4
+ucu_eco2,excepted_endpoints,186
+ucu_eco2,exceptions,12
+ucu_eco2,hold_slack_ns,0.006439
+ucu_eco2,max_delays_ns,1.176
+ucu_eco2,period_ns,1.176
+ucu_eco2,power_mw,310.39
+ucu_eco2,setup_slack_ns,0.045508
+ucu_eco2,synth_cells,16671
+ucu_eco2,timed_endpoints,24869
+ucu_eco2,wire_length_um,293639
 ucu_slice,bench_vectors_per_cycle,1
 ucu_slice,cell_area_um2,4310.17
 ucu_slice,core_area_um2,11337.4
