@@ -308,3 +308,63 @@ Release 1.3 lays out release 1.1's function again at 850 MHz in both revisions, 
      - minor
      - The register file's groups have their flop on ``hclk`` (region ``registers``).
      - The spare report's clock of each group, traced to its port (r11)
+
+Release 1.4: metal-only ECO on the tapeout tops
+-----------------------------------------------
+
+Release 1.4 puts two changes of function into the next stepping of both revisions' tops, the end marker's flag in ``spill_data[63]`` and ID 0x55430002, by rewiring release 1.3's spare cells in the metal and via layers alone, as the levels ``ucu_eco2`` and ``ucu_b_eco2``. The rows M1 to M9 are the findings of the plan's review for this release (the plan review, section "Release 1.4: metal-only ECO on the tapeout tops", Q1 to Q9), with the run that covers each. Run r12 holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The marker bit's register is a scan flop with only an inverted output (``QN``). A spare buffer alone would send bit 63 as 1 on every spill word and as 0 on every marker.
+     - serious
+     - The change list takes ``QN`` through a spare ``INVx2`` and then a spare ``BUFx4`` of the same group to the port, since sign-off rejects a switching port driven by an inverter.
+     - ``equiv`` on both ECO levels and the bench's bit 63 check in every ``clk`` cycle (r12)
+   * - M2
+     - The tops' shared sign-off file allows a constant ``spill_data[63]``. In release 1.4 that allowance matches nothing, which fails ``structure``, and taking it out of the shared file fails the earlier tops.
+     - serious
+     - The allowance moves to a file of its own that only the release 1.0 to 1.3 tops include.
+     - ``structure`` on both ECO levels, and on ``ucu``, ``ucu_spare`` and ``ucu_b_spare`` with the moved file (r12)
+   * - M3
+     - Without release 1.3's checksums, a rebuilt start that moved one cell would move the ``frozen`` reference with it, and ``base_layers`` would still pass while the new masks no longer fit the base layers that were made.
+     - serious
+     - Release 1.3's final DEF, GDS and netlist of all four levels have checksums, and ``make check-releases`` covers releases 1.0 to 1.3. The edit stage writes the DEF of the database that it loads and compares it, and the GDS and netlist beside it, with release 1.3's sums.
+     - ``make check-releases`` (36 files) and its self-test, and ``make eco2-start-selftest``, in which the stage refused a start with B's database and one with an altered netlist (r12)
+   * - M4
+     - Release 1.3 marked every spare gate, tie cell and tie net do-not-touch, and the database refuses to connect or disconnect their pins, so the first edit would stop. The route stage's rejoin of one pin per touched net stops the same way on a tie net.
+     - serious
+     - The edit stage lifts the marks from the listed spares and their groups' ties and tie nets alone, makes the change and marks every free spare again. The route stage lifts a mark only around the rejoin and checks that every mark stands as the edit stage left it.
+     - The spare report with the change list and the marks on both final layouts (``reports/spares_final.txt``, r12)
+   * - M5
+     - A consumer without the sideband signals cannot tell from the flag whose stream ended, because words of different slices interleave on the port.
+     - serious
+     - The specification states the flag's use: a consumer that sorts the beats by ``spill_slice`` into one queue of 64-bit words per slice keeps each stream's end in the data. ``spill_slice`` stays necessary.
+     - The interface specification's end marker section and the bench's per-slice marker checks (r12)
+   * - M6
+     - The south pins sit on M5 or M7 and the top routes from M2, so the marker's net changes M2 up to its pin's layer; a change held to M1 to M4 could not connect.
+     - minor
+     - The route stage keeps the flow's layers, and the record gives each touched net's layers before and after. The mask list comes from the layer-by-layer comparison of the two GDS files, and sign-off's ``frozen`` ``layers`` holds M8, V7, M9 and V8, which no touched net reaches.
+     - ``reports/eco2_wires.txt``, the mask list and sign-off ``frozen`` on both ECO levels (r12)
+   * - M7
+     - The read data register's input paths have about 470 ps of slack on the 2 ns ``hclk``, not about 1 ns.
+     - minor
+     - The plan gives the measured figure. Two spare gates in each bit's path cost little against it.
+     - The flat timing check's marker and read data report in both modes (r12)
+   * - M8
+     - A draw's windows depend mostly on the design's name and the seed, so seeds 1 to 7 on release 1.4's GDS redraw about release 1.3's windows.
+     - minor
+     - The tops are drawn from seed 8 on. A window whose shapes, and those of the windows around it, are the same in both GDS files keeps release 1.3's result, and the record says which windows rest on that.
+     - The DRC coverage report of the ECO levels (r12)
+   * - M9
+     - A check of bit 63 on transfer beats alone would leave idle and reset cycles to the equivalence check, while the specification says every cycle.
+     - minor
+     - The bench checks ``spill_data[63]`` against ``spill_last`` in every ``clk`` cycle, reset cycles included.
+     - The bench on the patched RTL and in sign-off's gate-level run on both ECO levels (r12)

@@ -270,3 +270,58 @@ Each group has 13 cells, named ``spare_NN_ROLE``: two ``INVx2``, two ``NAND2x1``
      - 32
 
 Every logic cell of a slice lies within 25 um of a complete group, and every logic cell of the top within 40 um (worst 19.75 and 38.76 um in A, 18.88 and 38.05 um in B). The spare report of each level lists every group with its cells, places, clock net and ties: ``build/flow/LEVEL/reports/spares_final.txt``, made by ``checks/spare_report.py`` from the final DEF (``make spare``). A metal-only ECO takes its cells from there.
+
+Release 1.4: metal-only ECO on the tapeout tops
+-----------------------------------------------
+
+Release 1.4 is the next stepping of both revisions' tops, ``ucu_eco2`` on revision A and ``ucu_b_eco2`` on revision B, on release 1.3's slices (the plan, section "Release 1.4"). Only metal and via layers change. ``make handoff-a_eco2`` and ``make handoff-b_eco2`` build the views in ``build/handoff/a_eco2/`` and ``build/handoff/b_eco2/``, with the same files as the other releases (Views, above); the slices' views are release 1.3's.
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (``ucu_spare``, ``ucu_b_spare``)
+     - Release 1.4 (``ucu_eco2``, ``ucu_b_eco2``)
+   * - Function
+     - ``spill_data[63]`` is 0; ID reads 0x55430001
+     - ``spill_data[63]`` is the end marker flag and equals ``spill_last`` in every ``clk`` cycle; ID reads 0x55430002 (doc/interface.rst). Every other register, port and reset is unchanged
+   * - Timing views
+     - ``spill_data[63]`` is a constant, with no arc
+     - ``spill_data[63]`` has a ``rising_edge`` arc from ``clk``, like ``spill_last``, and meets the spill-out port's 530 ps budget in both modes
+   * - Outline, pins, ports, LEF
+     - as in Release 1.3
+     - unchanged: sign-off ``frozen`` holds each top's pins, outline and ports to release 1.3's, and ``make check-pins`` compares all four edges
+   * - Base layers, cells, fill, scan chains
+     - as in Release 1.3
+     - unchanged: no cell is added, moved or resized (sign-off ``frozen`` ``base_layers``); the port's tie cell stays in place with its output open
+   * - Clock tree and insertion
+     - as in Release 1.3
+     - unchanged in A; in B three clock leaf nets were rerouted around the new wires, and the views' insertion and mean arrival moved by at most 0.1 ps
+   * - Masks
+     - -
+     - new masks for M1 to M7 and V1 to V6 (``make mask-list``, ``build/checks/masks/LEVEL/masks.txt``, with the 10 um windows that each layer's changes touch); V0 and the layers below M1, V7 to V9, M8, M9 and the pad layers are release 1.3's
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The change uses six spare cells in each revision, the same instances in both (``eco/eco2_changes.txt``, and ``build/flow/LEVEL/reports/eco2_changes.txt`` as made):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (region)
+     - Cells used
+     - For
+     - Left
+   * - ``spare_18`` (``spill_out``)
+     - ``inv0``, ``buf``
+     - the marker register's ``QN`` inverted and buffered to ``spill_data[63]``
+     - 11 cells: ``inv1``, both NANDs and NORs, AOI, OAI, XOR, the flop and both ties
+   * - ``spare_01`` (``registers``, on ``hclk``)
+     - ``inv0``, ``inv1``, ``nor0``, ``nor1``
+     - the read data register's bits 0 and 1 with the ID read's load term taken out of bit 0 and put into bit 1
+     - 9 cells: both NANDs, AOI, OAI, XOR, ``buf``, the flop and both ties
+
+The other 30 groups of each top are complete and free, inputs tied, outputs open and marked do-not-touch as in release 1.3, and every logic cell of each top still lies within 40 um of one (worst 38.76 um in A, 38.05 um in B). The used cells are not marked, so a later change may rewire them. ``build/flow/LEVEL/reports/spares_final.txt`` lists every group with its state, and ``reports/spare_marks.txt`` the marks.

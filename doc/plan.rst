@@ -365,3 +365,38 @@ Decap fill
 ~~~~~~~~~~
 
 The kit's ``DECAP`` cells, largest first and in every flavour for the rows' implant, fill the row gaps in a stage of their own, ``5_1_decap`` (``flow/decap.tcl``), between global and detailed routing, so that the router lays its wires around their first-metal shapes. Every decap is an even number of sites wide, so gaps of one to three sites stay for the plain fillers, which the final stage places after routing. On revision B's top, the scan-port stage clears the decaps within 3 um of each new buffer before it legalizes them, and the final stage fills what stays free. The kit gives decap cells no timing or power view, so they are physical-only in every netlist reader of the project, like taps and fillers: their leakage is not in the power figure, and no dynamic drop is analysed.
+
+Release 1.4: a metal-only ECO
+-----------------------------
+
+Release 1.4 is the next stepping of both revisions' tops. It changes only the metal and via layers of release 1.3's tapeout databases, wiring spare cells into the logic, and gives two changes of function (the implementation plan, section "Release 1.4"). The end marker carries a flag in ``spill_data[63]``, which equals ``spill_last`` in every ``clk`` cycle, and ID reads 0x55430002, whose bits 15 to 0 give the stepping (doc/interface.rst). The levels are ``ucu_eco2`` on revision A and ``ucu_b_eco2`` on revision B, each on its revision's ``ucu_spare`` top. The slices are release 1.3's and do not change. The targets are release 1.3's, and the new masks must fit the base layers that were made, so no cell is added, removed, moved or resized and the fill stays as it is.
+
+The RTL change is ``eco/eco2_rtl.patch`` on top of release 1.1's patch: the port's bit 63 takes the skid buffer's marker bit in place of the constant, and the ID value changes. The patched RTL is synthesized at 1.176 ns as the reference of the equivalence check only. The bench change is ``eco/eco2_tb.patch`` on top of the locked bench, and the locked files stay as they are.
+
+Change list
+~~~~~~~~~~~
+
+No tool computes a metal-only patch, so the change is worked out from release 1.3's netlist and written as a list in netlist terms (``eco/eco2_changes.txt``). Each line names a spare gate by group, region and cell, with the net that one of its pins joins, or an existing pin with the net that it moves to. A net is named by a pin that is on it in release 1.3, by a port, or as a new net, so the stage finds every object by query and both revisions make the same change on the same spare instances. Both changes use region groups, whose names lie in the same region in both revisions:
+
+- Marker flag. The marker register ``u_spill_port.main_data[63]`` is a kit scan flop with only an inverted output, so its ``QN`` net goes through ``spare_18_inv0`` and then ``spare_18_buf``, of the ``spill_out`` region, to the port. The buffer drives the port, since sign-off rejects a switching port driven by an inverter, and the port's ``TIELO`` is left open in its place.
+- ID stepping. The net on ``_25907_/Y`` is 1 exactly when an ID read loads the read data register (``hresetn``, ``hreadyout`` and a taken 32-bit read of address 0x000). Bit 0's register now takes its old D and not that term (``spare_01_inv0`` and ``spare_01_nor0``), and bit 1's its old D or that term (``spare_01_nor1`` and ``spare_01_inv1``). Group ``spare_01`` of the ``registers`` region lies beside both registers.
+
+``spare_17``, the other group of the ``spill_out`` region, sits next to the marker register in A but 30 um from it in B, where the longer wire moved more neighbours. With ``spare_17`` used, B's spare report also found 22 logic cells just beyond the 40 um reach of a complete group, so the change takes ``spare_18``.
+
+Stages
+~~~~~~
+
+Two stages of their own run on each revision's final release 1.3 database, and the final stage writes the outputs as for the other levels:
+
+- ``8_1_edit`` (``flow/eco2_edit.tcl``) first checks its start. It writes the DEF of the database that it loads and compares that, and the GDS and netlist beside it, with release 1.3's checksums (``runs/release_1_3.sha256``), and refuses any other start. It resolves every net and pin of the list, checks that each listed spare is marked do-not-touch and wired as the spares stage left it, lifts the mark from the listed spares and their groups' ties and tie nets alone, makes the changes and marks every free spare again. It compares every cell's master, place and orientation before and after, and writes the change list as made (``reports/eco2_changes.txt``), the marks (``reports/spare_marks.txt``) and the touched nets.
+- ``8_2_route`` (``flow/eco2_route.tcl``) removes the touched nets' wires and routes them again, as an incremental global route and then detailed routing, on the flow's layers. A tie net's rejoin needs its mark lifted for a moment, and the stage then checks that every mark stands as the edit stage left it.
+- ``6_final`` keeps the fill, which already fills every gap, and writes the database, DEF, netlist and GDS.
+
+The router moves neighbours to make way for the new wires. The project's own comparison of the two DEFs (``checks/eco_wires.py``, ``reports/eco2_wires.txt``) lists every net whose wiring changed, with its layers before and after.
+
+Masks and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The marker's net runs from the centre channel to its pin on M7, so the change redraws M1 to M7 and the vias between. The mask list of the stepping comes from a layer-by-layer comparison of release 1.3's and release 1.4's GDS (``checks/mask_list.py``), which also lists the 10 um windows that each changed layer touches and fails on any change below M1 or to a cell. Sign-off's ``frozen`` table of each ECO level holds release 1.3's final layout to its base layers, pins, outline and ports, and holds M8, V7, M9 and V8 unchanged. The goals are no cell added, moved or resized, one cell removed (the port's tie cell, which stays in place but drives nothing, so the netlist no longer holds it) and the nets rerouted. ``equiv`` proves each final netlist equal to the patched RTL's synthesis, and ``ucu_b_eco2_logic`` holds B's netlist to A's. The spare report, given the change list as made and the marks, accounts for every spare as free or used as listed, checks the marks and gives the reach of the groups that are still complete.
+
+The DRC deck judges a draw of 10 um windows, and seeds 1 to 7 on the new GDS draw about the windows that they drew on release 1.3's. The tops are therefore drawn from seed 8 on, until three quarters of each top's windows are judged (599 of 798 in A, 556 of 741 in B) or three draws in a row each add fewer than 10 windows, and every window that a changed shape touches must be judged on the new GDS. A window whose shapes, and those of the windows around it, are the same in both GDS files keeps release 1.3's result.

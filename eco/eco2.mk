@@ -133,3 +133,10 @@ eco2-start-selftest: $(addprefix $(BUILD)/ucu_spare/,6_final.odb 6_final.gds 6_f
 	@$(call eco2_refusal,database)
 	@$(call eco2_refusal,netlist)
 	@echo "the ECO stage refused both altered starts, as it must"
+
+# Details of the centre channel, where the marker's net runs from the skid
+# buffer down to its pin (um)
+ECO2_DETAIL_AREA := 255 0 315 100
+$(foreach level,$(ECO2_LEVELS),$(eval runs/img/$(level)_detail.png: $(BUILD)/$(level)/8_2_route.def flow/picture.tcl ; \
+  DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_AREA="$(ECO2_DETAIL_AREA)" BLOCK_LEFS="$(block_lefs_$(level))" \
+  $$(call picture_run,flow/picture.tcl,$(BUILD)/$(level)/logs/picture_detail.log)))
