@@ -381,7 +381,7 @@ No tool computes a metal-only patch, so the change is worked out from release 1.
 - Marker flag. The marker register ``u_spill_port.main_data[63]`` is a kit scan flop with only an inverted output, so its ``QN`` net goes through ``spare_18_inv0`` and then ``spare_18_buf``, of the ``spill_out`` region, to the port. The buffer drives the port, since sign-off rejects a switching port driven by an inverter, and the port's ``TIELO`` is left open in its place.
 - ID stepping. The net on ``_25907_/Y`` is 1 exactly when an ID read loads the read data register (``hresetn``, ``hreadyout`` and a taken 32-bit read of address 0x000). Bit 0's register now takes its old D and not that term (``spare_01_inv0`` and ``spare_01_nor0``), and bit 1's its old D or that term (``spare_01_nor1`` and ``spare_01_inv1``). Group ``spare_01`` of the ``registers`` region lies beside both registers.
 
-``spare_17``, the other group of the ``spill_out`` region, sits next to the marker register in A but 30 um from it in B, where the longer wire moved more neighbours. With ``spare_17`` used, B's spare report also found 22 logic cells just beyond the 40 um reach of a complete group, so the change takes ``spare_18``.
+``spare_17``, the other group of the ``spill_out`` region, was tried first. With it used, B's spare report found 22 logic cells just beyond the 40 um reach of a complete group (worst 40.69 um), so the change takes ``spare_18``, which keeps the reach in both revisions.
 
 Stages
 ~~~~~~

@@ -266,7 +266,27 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - 0 judged
      - 38,278
      - 4,777
+   * - r12
+     - ``ucu_eco2``
+     - sign-off, PASS
+     - +45.5
+     - 0
+     - +6.4
+     - -
+     - 0 judged
+     - 36,678
+     - 4,614
+   * - r12
+     - ``ucu_b_eco2``
+     - sign-off, PASS
+     - +47.2
+     - 0
+     - +6.8
+     - -
+     - 0 judged
+     - 38,278
+     - 4,777
 
-Run r10 is release 1.2, the 950 MHz grade, at a core period of 1.052 ns; every other run is at 1.176 ns. Run r11 is release 1.3, the tapeout databases with spare cells and decap fill; its cell counts leave the fill out. Run r09 also records the clean-checkout ``--release`` run of all six levels at commit ``78b48bb``, which rebuilt every level byte for byte and gave the figures above on each.
+Run r10 is release 1.2, the 950 MHz grade, at a core period of 1.052 ns; every other run is at 1.176 ns. Run r11 is release 1.3, the tapeout databases with spare cells and decap fill; its cell counts leave the fill out. Run r12 is release 1.4, a metal-only ECO on r11's tops, whose cells it keeps. Run r09 also records the clean-checkout ``--release`` run of all six levels at commit ``78b48bb``, which rebuilt every level byte for byte and gave the figures above on each.
 
-Sign-off slack (r04 to r11) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.
+Sign-off slack (r04 to r12) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.

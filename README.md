@@ -1,10 +1,27 @@
 # Pointer-UCU
 
-Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north. Release 1.2 adds a speed grade at 950 MHz on revision B's outline, with release 1.1's function and footprint. Release 1.3 gives both revisions the databases that the masks are made from: release 1.1's function and footprint, laid out again with spare cell groups for a metal-only ECO and decap cells in the fill.
+Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north. Release 1.2 adds a speed grade at 950 MHz on revision B's outline, with release 1.1's function and footprint. Release 1.3 gives both revisions the databases that the masks are made from: release 1.1's function and footprint, laid out again with spare cell groups for a metal-only ECO and decap cells in the fill. Release 1.4 is the next stepping of both tops: a metal-only ECO on those databases that wires six spare cells into the logic, so that the end marker carries a flag in `spill_data[63]` and ID reads 0x55430002.
 
 ![Routed unit, revision A](runs/img/ucu_route_small.png)
 
 ## Status
+
+**Release 1.4: a metal-only ECO on both revisions' tapeout tops, signed off at every level.** Release 1.4 changes only the metal and via layers of release 1.3's tops, as `ucu_eco2` (A) and `ucu_b_eco2` (B), on release 1.3's slices (doc/plan.rst, Release 1.4). The RTL and bench changes are patches on top of release 1.1's (`eco/eco2_rtl.patch`, `eco/eco2_tb.patch`); the patched RTL's synthesis is only the reference of the equivalence check. A change list in netlist terms (`eco/eco2_changes.txt`) takes the marker register's inverted output through a spare inverter and a spare buffer of group `spare_18` to `spill_data[63]`, and moves the ID read's load term from the read data register's bit 0 to bit 1 through four spare gates of `spare_01`: 17 pin changes on 12 nets, the same spare instances in both revisions. The edit stage refuses any start but release 1.3's database (its DEF, GDS and netlist against `runs/release_1_3.sha256`, seen to refuse two altered starts), lifts the do-not-touch marks from the used spares and their ties alone and marks the free spares again; the route stage reroutes the touched nets. No cell is added, moved or resized and the fill stays (sign-off `frozen` `base_layers`: 0 changes); the router moved 1 neighbour net in A and 61 in B. The stepping's masks are M1 to M7 and V1 to V6, with no change below M1 (`make mask-list`). Both levels give SIGNOFF PASS with their figures recorded, each final netlist is proved equal to the patched RTL, the bench passes on the patched RTL and on the final netlists and fails on release 1.1's RTL, `make checks` and the pin comparisons pass, and releases 1.0 to 1.3 build byte for byte (36 files). From a clean checkout of commit `7fbd595` with an empty build folder, `make signoff RELEASE=1.4` with `--release` rebuilt every level byte for byte as the development build, gave SIGNOFF PASS on release 1.3's two slices (30 checks each) and both ECO tops (31 each, every recorded figure matched), passed B's frozen check against A, `make checks`, the pin comparisons, the mask list and `make check-releases`, and make exited 0, in 1 h 03 min (r12, Clean-checkout release run). Two earlier attempts were stopped: one lacked the ECO levels' reference synthesis in its builds, and the other ran out of disk. Every window that a changed shape touches was judged by DRC on release 1.4's GDS, and every draw passed. 561 of 798 windows of A and 505 of 741 of B are judged, against a target of three quarters (599 and 556) that the draws of this release did not reach.
+
+| Target (release 1.4) | Limit | Revision A (`ucu_eco2`) | Revision B (`ucu_b_eco2`) | Run |
+|---|---|---|---|---|
+| Core clock 850 MHz at SS (1.176 ns), setup and hold | met | top +45.5 / +6.4 ps (sign-off); flat +37.0 ps SS, +7.4 ps FF | top +47.2 / +6.8 ps (sign-off); flat +36.6 ps SS, +6.5 ps FF | r12 |
+| `spill_data[63]` against the 530 ps budget, setup / hold, func | met | +378.3 / +192.6 ps SS, +500.5 / +86.6 ps FF (flat) | +361.8 / +213.1 ps SS, +481.8 / +109.9 ps FF (flat) | r12 |
+| Read data register bits 0 and 1, setup at SS | met | +763.0 and +829.3 ps (release 1.3: +843.2 and +893.0) | +797.0 and +784.2 ps (+865.5 and +850.6) | r12 |
+| Insertion delay and skew, clk | 600 ps, 100 ps | 478.2 ps, 74.5 ps (flat, SS), as release 1.3 | 497.3 ps, 67.8 ps, as release 1.3 | r12 |
+| Static IR drop, top | 2.5% | 1.47% VDD / 1.59% VSS | 1.72% / 1.92% | r12 |
+| Power at the workload | - | 310.39 mW (release 1.3: 310.4 mW) | 311.31 mW (311.3 mW) | r12 |
+| Size of the change | the goals in signoff/ | 0 cells added, 1 removed (the port's tie cell, left in place), 0 moved, 0 resized; 13 nets rerouted | 0, 1, 0, 0; 73 nets rerouted | r12 |
+| Masks | metal and vias only | M1 to M7, V1 to V6 in 11 windows; M8, M9, V7, V8 held by sign-off `frozen` | the same layers in 15 windows | r12 |
+| DRC coverage of the top's windows | every changed window; three quarters of all | 11 of 11; 561 of 798 (70.3%) | 15 of 15; 505 of 741 (68.2%) | r12 |
+| Spares | - | 6 used in 2 groups; 30 complete groups left, worst reach 38.76 um | the same cells; worst reach 38.05 um | r12 |
+| Footprint | release 1.3's | sign-off `frozen` pins, outline, ports: 0 changes; pins identical on all four edges | the same; B's netlist held to A's by `ucu_b_eco2_logic` | r12 |
+| SLVT share of cells | at most 32% | 5.0% | 3.3% | r12 |
 
 **Release 1.3: both revisions' tapeout databases, with spare cells and decap fill, signed off at every level.** Release 1.3 lays out release 1.1's patched RTL again at 1.176 ns in both revisions, as `ucu_slice_spare` and `ucu_spare` (A) and `ucu_slice_b_spare` and `ucu_b_spare` (B), with release 1.0's targets (doc/plan.rst, Release 1.3). One netlist serves both revisions, spares included: A's layout sets the scan order and the spare names, and B takes both, so that B differs from A only by sizes and buffers (sign-off's `frozen` logic check of B against A passes at both levels). Each slice has 22 spare groups and each top 32, placed from the logic (the control that late fixes touch most, the T1 loop's forward registers, the register file on `hclk`, and reach groups in every channel that holds logic); each group is an inverter pair, NAND, NOR, AOI, OAI, XOR, buffer and a scan flop on the ungated tree, with its inputs on its own `TIELO`. The spare report (`checks/spare_report.py`, run by make on each final DEF) passes on all four levels, every logic cell within 25 um of a group in a slice and 40 um at a top, and rejects a layout with every other group taken out. Decap cells take 90 to 98% of the fill; no check marks them. All four levels give SIGNOFF PASS with `--record` (29, 30, 29 and 30 checks; run r11), each top holds its release 1.1 footprint (`frozen` pins, outline and ports), `make checks` and the pin comparisons pass on both revisions, each final netlist is proved equal to the patched RTL, and releases 1.0 to 1.2 still build byte for byte (`make check-releases`, 24 files). From a clean checkout of commit `50b9ae1` with an empty build folder, `make signoff RELEASE=1.3` with `--release` rebuilt every level byte for byte as the development build, gave SIGNOFF PASS on all four (30, 31, 30 and 31 checks passed, every recorded figure matched), passed B's frozen checks against A's, `make checks`, the pin comparisons and `make check-releases`, and make exited 0, in 1 h 31 min (r11, Clean-checkout release run). A first attempt at `ee6d688` failed B's frozen checks, because the release's builds had not made the layouts that those checks start from; `make signoff` now builds them first.
 
@@ -92,6 +109,7 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
+- Release 1.4: both ECO levels ran every sign-off check with `--record` on the development build; B's first whole run failed `size`, `equiv` and `gatesim` only for want of its reference synthesis, which `make eco2` now builds, and those checks passed when run again (r12). DRC: every changed window (11 in A, 15 in B) was judged on release 1.4's GDS, by the whole runs and seeds 8 to 17. 561 of 798 windows of `ucu_eco2` and 505 of 741 of `ucu_b_eco2` are judged, some of them resting on release 1.3's draws where neither a window nor its neighbours changed. The three-quarter target was not met, and the last draws still added 9 to 15 windows each. The router moved neighbour nets to make way for the marker's wire (1 in A, 61 in B, three clock leaf nets among them); their layers are among the stepping's masks anyway, and timing, insertion and skew came out as release 1.3's. The register file's short ECO nets reach M5 to M7 in places; three attempts to hold them below M5 did not. Releases 1.0 to 1.3 were not signed off again, apart from release 1.3's slices in the release run; their layouts build byte for byte.
 - Release 1.3: all four levels ran every sign-off check with `--record` on the development build, and again with `--release` from a clean checkout, on the same files byte for byte (r11). B's netlists are held to A's by the second configurations' `frozen` checks. The spare report runs on every final DEF, and its self-test fails on a layout with every other group taken out. Decap cells are in no project check's timing or power, since the kit gives them no Liberty view; sign-off's `routing`, `drc` and `lvs` pass with them in place. DRC draws (seeds 2 to 8 on the slices, seeds 2 to 7 on the tops) passed; still unjudged: 45 of 140 windows of `ucu_slice_spare`, 34 of 126 of `ucu_slice_b_spare`, 399 of 798 of `ucu_spare` and 385 of 741 of `ucu_b_spare`; the tops' last seeds still added 15 to 35 windows each. No metal-only ECO with the spares was tried; that is the next release's work. Mutant survivors are as in release 1.1: 3, 11, 99 and 102 at the slices and 11, 19 and 92 at the tops, with 22 as well at the release bars.
 - Release 1.2: both grade levels ran every sign-off check with `--record` (r10). The top's first whole run failed two items (fixed) and its second was spoilt by a rebuild of the grade's sources while it ran; the third passed. A fresh clone built every level byte for byte and passed both levels with `--release` (r10). The grade's DRC was judged only by the whole runs' draws: 90 of 126 windows of `ucu_slice_b950` and 592 of 741 of `ucu_b950` are unjudged. The mean clock arrival at TT was not computed. Releases 1.0 and 1.1 were not signed off again; their configurations changed only by splitting included files, and their layouts build byte for byte.
 - Release 1.2's flow reads `constraints/ucu_flow.sdc` at the top only, which holds `test_mode` at 0 and leaves `scan_en`'s setup untimed in the flow; no sign-off mode or hand-off view reads it, and the shift mode times `scan_en` at 10 ns.
@@ -109,20 +127,22 @@ The required tools are the sign-off command `signoff`, which is the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL and on the grade's RTL at 1.052 ns, the slice's flow with its equivalence proof, early sign-off of every level, the floorplan check, and release 1.3's slice database to its spare report with the report's self-test |
-| `make signoff RELEASE=1.3` | Signs off one release: rebuilds its levels to GDS, runs the sign-off command on each, then `make checks` on its revisions; `RELEASE=1.0` (four levels), `1.1` (release 1.0's slices again, both ECO tops and B's 1.1 frozen check against A's), `1.2` (the 950 MHz grade, then `make check-releases`), `1.3` (the four tapeout databases, B's frozen checks against A's at both levels, the pin comparisons, then `make check-releases`) or `all`; the default is 1.3. `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars |
-| `make checks` | The project's own checks on the final layouts of every revision and release (`REV=a`, `b`, `a_eco1`, `b_eco1`, `b950`, `a_spare` or `b_spare` for one): flat timing with insertion and skew, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparisons (B against A, the grade against B) |
-| `make check-releases` | Rebuilds releases 1.0 to 1.2 and compares their final DEF, GDS and netlist with the checksums of release 1.1's release run (`runs/releases_1_0_1_1.sha256`) and of release 1.2's (`runs/release_1_2.sha256`); `make check-releases-selftest` alters one checksum in each and must see it fail |
+| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL and on the grade's RTL at 1.052 ns, release 1.4's on its patched RTL, the slice's flow with its equivalence proof, early sign-off of every level, the floorplan check, and release 1.3's slice database to its spare report with the report's self-test |
+| `make signoff RELEASE=1.4` | Signs off one release: rebuilds its levels to GDS, runs the sign-off command on each, then `make checks` on its revisions; `RELEASE=1.0` (four levels), `1.1` (release 1.0's slices again, both ECO tops and B's 1.1 frozen check against A's), `1.2` (the 950 MHz grade, then `make check-releases`), `1.3` (the four tapeout databases, B's frozen checks against A's at both levels, the pin comparisons, then `make check-releases`), `1.4` (release 1.3's slices again, both metal-only ECO tops, B's frozen check against A's, the pin comparisons, the mask list, then `make check-releases`) or `all`; the default is 1.4. `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars |
+| `make checks` | The project's own checks on the final layouts of every revision and release (`REV=a`, `b`, `a_eco1`, `b_eco1`, `b950`, `a_spare`, `b_spare`, `a_eco2` or `b_eco2` for one): flat timing with insertion and skew and the slack at the end marker's ports and the read data register's bits 0 and 1, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparisons (B against A, the grade against B, each release against the footprint it keeps) |
+| `make check-releases` | Rebuilds releases 1.0 to 1.3 and compares their final DEF, GDS and netlist with the checksums of the release runs of releases 1.1, 1.2 and 1.3 (`runs/releases_1_0_1_1.sha256`, `runs/release_1_2.sha256`, `runs/release_1_3.sha256`); `make check-releases-selftest` alters one checksum in each and must see it fail |
 | `make spare`, `make spare-a`, `make spare-b`, `make ucu_spare-equiv` (and `ucu_slice_spare`, `ucu_slice_b_spare`, `ucu_b_spare`), `make spare-report-selftest` | Release 1.3's four levels to GDS with the slices' views and each final spare report (`build/flow/LEVEL/reports/spares_final.txt`), the proof of each final netlist against the patched RTL, and the spare report's self-test, which takes every other group out of the slice's final DEF and must see the report fail |
+| `make eco2`, `make ucu_eco2-equiv`, `make ucu_b_eco2-equiv`, `make eco2-start-selftest`, `make spare-eco-report-selftest` | Release 1.4's metal-only ECO on both tapeout tops to GDS, with the nets that it rerouted (`reports/eco2_wires.txt`) and the spare report against the change list as made, the proof of each final netlist against the patched RTL, the edit stage's refusal of two altered starts, and the spare report's ECO self-test |
+| `make mask-list`, `make mask-list-selftest`, `make report-drc-eco` | The stepping's mask list (each ECO top's GDS against release 1.3's, layer by layer, failing on any change below M1 or to a cell) and its self-test, and the DRC coverage of the changed windows on release 1.4's GDS |
 | `make grade`, `make ucu_slice_b950-equiv`, `make ucu_b950-equiv` | Release 1.2's two levels to GDS, with the slice's views, and the proof of each final netlist against the grade's RTL |
 | `make path-classes CLASS_LEVEL=ucu_b950 CLASS_STAGE=3_2_detail_place CLASS_MODE=func` | The worst setup path of each class that the grade's plan names, at one stage |
 | `make slice-final`, `make top-final`, `make slice-b-final`, `make top-b-final` | Synthesis and layout of one level to its final database and GDS |
-| `make handoff` | The hand-off views of both revisions and all four releases (doc/integration.rst, Views; `make handoff-b950` for the grade, `make handoff-a_spare` and `make handoff-b_spare` for release 1.3) |
+| `make handoff` | The hand-off views of both revisions and all five releases (doc/integration.rst, Views; `make handoff-b950` for the grade, `make handoff-a_spare` and `make handoff-b_spare` for release 1.3, `make handoff-a_eco2` and `make handoff-b_eco2` for release 1.4) |
 | `make eco1`, `make ucu_eco1-equiv`, `make ucu_b_eco1-equiv` | Release 1.1's ECO on both routed tops, and the proof of each against the patched RTL |
 | `make drc-seeds`, `make report-drc` | Further DRC draws on every final GDS, and the windows that all draws covered |
 | `make report-cells` | Placed cells of each level by class |
 | `make sim` | Every testbench run in the simulator |
-| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`, `ucu_slice_b950`, `ucu_b950`, `ucu_slice_spare`, `ucu_spare`, `ucu_slice_b_spare`, `ucu_b_spare`; `ucu_slice_b_spare_logic` and `ucu_b_spare_logic` with `--only frozen`) |
+| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`, `ucu_slice_b950`, `ucu_b950`, `ucu_slice_spare`, `ucu_spare`, `ucu_slice_b_spare`, `ucu_b_spare`, `ucu_eco2`, `ucu_b_eco2`; `ucu_slice_b_spare_logic`, `ucu_b_spare_logic` and `ucu_b_eco2_logic` with `--only frozen`) |
 
 The tools behind each step, with their versions, are listed in `tools/README.rst`.
 
@@ -142,4 +162,4 @@ The tools behind each step, with their versions, are listed in `tools/README.rst
 | `tests/` | Benches of the own checks (scan shift, four-state reset) |
 | `doc/` | The plan, the interface specification, the review table and integration notes |
 | `runs/` | Run table, run records, sign-off excerpts and layout pictures |
-| `eco/` | Release 1.1's RTL and testbench patches and the make rules of its ECO, and release 1.2's RTL patch |
+| `eco/` | Release 1.1's RTL and testbench patches and the make rules of its ECO, release 1.2's RTL patch, and release 1.4's patches, change list and make rules |
