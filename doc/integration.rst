@@ -40,6 +40,8 @@ Clock
 
 ``clk`` enters at the centre of the north edge and ``hclk`` on the east edge. The unit's own tree reaches every flop and SRAM within 600 ps of the ``clk`` port at the slow corner, with a skew of at most 100 ps.
 
+Either clock may run slower than its rating. ``hclk`` may stop while no transfer is in progress, and ``clk`` while every stream is complete and no core access waits. Both must run while either reset is low.
+
 The unit's clock insertion, as the Liberty views of the final layouts carry it (``report_clock_latency`` in each view's session of ``make handoff``, rising edge, earliest to latest, from the port to the top's registers and, through the slices' own views, to the slices' registers; run r08). The Liberty views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
 
 .. list-table::

@@ -119,7 +119,7 @@ With eight banks, the keys 0 to 1023 therefore land in 1024 different entries, a
 Counting
 --------
 
-A slice counts how often each key occurs in a stream. Equal keys inside one vector count together, and so do equal keys at the end of one vector and the start of the next. Every update of an entry with key K and count n has one of three outcomes:
+A slice counts how often each key occurs in a stream. Equal keys inside one vector count together, and so do equal keys at the end of one vector and the start of the next when ``key{s}_valid`` stays 1 between their transfers. After a cycle with ``key{s}_valid`` at 0 they may be two updates. Every update of an entry with key K and count n has one of three outcomes:
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Streams and the drain
 
 A stream is every vector of a slice from the first vector after reset or after the previous stream's drain, up to and including the vector with ``key{s}_last`` = 1.
 
-After the last vector's keys are in the table, the slice drains. It reads every entry of every bank, sends the valid ones two to a beat on the result bus, and clears them. The entry format in ``res_data`` is:
+After the last vector's keys are in the table, the slice drains. It reads every entry of every bank, sends the valid ones two to a beat on the result bus, and clears them. The drain's length is free. It reads all 128 indices and waits for the result bus to take each beat. The entry format in ``res_data`` is:
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +216,11 @@ Ordering
    * - Spill words and drain beats of one stream
      - Order between the two ports is free
    * - Spill words of one slice
-     - In the order the updates left the banks, within a stream; every word of a stream comes before its end marker, and the next stream's words after it
+     - Words of one bank in the order their updates left it, so the words of each key in stream order. The order between banks is free. Every word of a stream comes before its end marker, and the next stream's words after it
    * - Drain beats of one slice
      - Every beat of a stream before its ``res_last`` beat
    * - Beats or words of different slices
-     - Order is free, on both ports
+     - Order is free, on both ports. The spill-out port serves the slices that have words waiting in turn (round robin)
    * - Several slices draining at once
      - The result bus takes turns between them: once a draining slice has a beat ready, at most 16 beats of other slices pass before it
 
@@ -254,7 +254,7 @@ The AHB-Lite port is a subordinate on ``hclk``. A transfer is taken when ``hsel`
      - COMMAND
      - WO
      - yes
-     - Write 1 to bit 0 to clear every counter, 1 to bit 1 to clear SATURATED. Reads return 0 and need no core.
+     - Write 1 to bit 0 to clear every counter, 1 to bit 1 to clear SATURATED. Bits 31 to 2 are ignored. Reads return 0 and need no core.
    * - 0x00C
      - SATURATED
      - RO
@@ -281,9 +281,9 @@ The AHB-Lite port is a subordinate on ``hclk``. A transfer is taken when ``hsel`
      - yes
      - ``res_last`` beats of slice s sent on the result bus
 
-The counters are 32 bits wide, wrap around, and are cleared by the core reset and by COMMAND bit 0. They count in the core clock domain. A read of one of them, or of SATURATED, takes a snapshot through a handshake between the clocks, so it takes several ``hclk`` cycles with ``hreadyout`` = 0 and returns a value that the register held at some time during the access. COMMAND writes also pass this handshake.
+The counters are 32 bits wide, wrap around, and are cleared by the core reset and by COMMAND bit 0. They count in the core clock domain. A read of one of them, or of SATURATED, takes a snapshot through a handshake between the clocks, so it takes several ``hclk`` cycles with ``hreadyout`` = 0 and returns a value that the register held at some time during the access. A read includes every transfer made at the ports before its address phase. COMMAND writes also pass this handshake.
 
-STATUS bits are the core's state as seen in the ``hclk`` domain. IN_RESET is 1 while the core is in reset, CLEARING is 1 while the tables are cleared after that reset, and READY is 1 when both are 0. An access that needs the core (the column "Core") gets an ERROR response whenever READY is 0 at its address phase. If the core enters reset while such an access waits for its handshake, the access ends with ERROR. Its second ERROR cycle, with ``hreadyout`` = 1, is at most the fifth ``hclk`` cycle after ``rst_n`` falls.
+STATUS bits are the core's state as seen in the ``hclk`` domain. IN_RESET is 1 while the core is in reset, CLEARING is 1 while the tables are cleared after that reset, and READY is 1 when both are 0. An access that needs the core (the column "Core") gets an ERROR response whenever READY is 0 at its address phase. If the core enters reset while such an access waits for its handshake, the access ends with ERROR, or with OKAY when the core had already answered it (a read then returns a value from before the reset). Its second ERROR cycle, with ``hreadyout`` = 1, ends at or before the sixth rising ``hclk`` edge after ``rst_n`` falls.
 
 Resets
 ------
@@ -299,7 +299,7 @@ Resets
      - Effect
    * - ``rst_n``
      - 32 ``clk`` and 16 ``hclk`` cycles
-     - Every stream in progress is lost, including result beats and spill words not yet transferred. The key ports are not ready and ``res_valid`` and ``spill_valid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls until the table clear has finished. The table clear ends between 128 and 160 ``clk`` cycles after ``rst_n`` rises. Core accesses on the AHB-Lite port get ERROR from at most the fifth ``hclk`` cycle after ``rst_n`` falls until STATUS.READY is 1 again. Counters and SATURATED are cleared.
+     - Every stream in progress is lost, including result beats and spill words not yet transferred. The key ports are not ready and ``res_valid`` and ``spill_valid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls until the table clear has finished. The table clear ends between 128 and 160 ``clk`` cycles after ``rst_n`` rises. Core accesses on the AHB-Lite port get ERROR when their address phase ends at or after the sixth rising ``hclk`` edge after ``rst_n`` falls, until STATUS.READY is 1 again. Counters and SATURATED are cleared.
    * - ``hresetn``
      - 8 ``hclk`` and 8 ``clk`` cycles
      - The AHB-Lite port returns to idle. Streams, counters and SATURATED are not touched. A COMMAND write whose reset arrives before its response has finished takes effect once or not at all. The port takes a transfer in the first ``hclk`` cycle after ``hresetn`` rises, and a core access then behaves as STATUS says.
