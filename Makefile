@@ -75,7 +75,7 @@ sdc_for = $(if $(filter $(GRADE_LEVELS),$(1)),$(BUILD)/$(1)/constraints.sdc,cons
 # Outline revision B: the levels of A with a _b suffix, the same netlists,
 # and A's final layouts as references for pins and scan chains. The 950 MHz
 # grade's levels have a _b950 suffix.
-base_level = $(patsubst %_b,%,$(patsubst %_b950,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(patsubst %_spare,%,$(1))))))
+base_level = $(patsubst %_b,%,$(patsubst %_b950,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(patsubst %_spare,%,$(patsubst %_15,%,$(1)))))))
 A_LEVELS := ucu_slice ucu
 B_LEVELS := ucu_slice_b ucu_b
 LEVELS := $(A_LEVELS) $(B_LEVELS)
@@ -157,6 +157,10 @@ LEVELS += $(GRADE_LEVELS)
 # Release 1.3, the tapeout databases with spare cells and decap fill
 include flow/spare.mk
 LEVELS += $(SPARE_LEVELS)
+
+# Release 1.5, every delivered level laid out again with six-entry spill queues
+include flow/release_1_5.mk
+LEVELS += $(R15_LEVELS)
 
 # Layout stages, each with its own script, database and DEF
 STAGES := 2_1_floorplan 2_2_pdn 2_3_taps 2_4_scan 3_1_global_place 3_2_detail_place
@@ -256,6 +260,7 @@ $(foreach level,ucu_slice ucu_slice_b ucu_slice_b950,$(eval $(call slice_views,$
 # Release 1.3's stages and spare checks
 include checks/spares.mk
 include flow/spare_stages.mk
+$(foreach level,$(R15_SLICE_LEVELS),$(eval $(call slice_views,$(level))))
 
 # Release 1.4, a metal-only ECO on the tapeout tops
 include eco/eco2.mk
@@ -485,11 +490,11 @@ RELEASE ?= 1.4
 SIGNOFF_FLAGS ?=
 release_levels_1.0 := ucu_slice ucu ucu_slice_b ucu_b
 release_levels_1.1 := ucu_slice ucu_slice_b ucu_eco1 ucu_b_eco1
-release_levels_1.2 := $(GRADE_LEVELS)
-release_levels_1.3 := $(SPARE_LEVELS)
+release_levels_1.2 := ucu_slice_b950 ucu_b950
+release_levels_1.3 := ucu_slice_spare ucu_spare ucu_slice_b_spare ucu_b_spare
 # Release 1.4 signs off release 1.3's slices again under its ECO tops
 release_levels_1.4 := ucu_slice_spare ucu_slice_b_spare $(ECO2_LEVELS)
-release_levels_all := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1 $(GRADE_LEVELS) $(SPARE_LEVELS) $(ECO2_LEVELS)
+release_levels_all := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1 $(release_levels_1.2) $(release_levels_1.3) $(ECO2_LEVELS)
 # Release 1.1 on B is also held to release 1.1 on A by a second
 # configuration, whose frozen check alone runs
 release_parts_1.1 := ucu_b_eco1_logic

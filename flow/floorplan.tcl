@@ -55,6 +55,11 @@ if {$level_kind eq "slice"} {
   set needed [expr {$placed_area / $core_utilization}]
   set core_width [grid_up [expr {$row_width + 2}]]
   set core_height [expr {round($needed / $core_width / $outline_grid) * $outline_grid}]
+
+  # A later netlist keeps the outline of the slice that it replaces
+  if {[info exists slice_die_height]} {
+    set core_height [expr {$slice_die_height - $margin_bottom - $margin_top}]
+  }
 } else {
   # Slices in a row from west to east by index, with the strip above them
   proc place_up {value} {
