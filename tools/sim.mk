@@ -43,3 +43,47 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BINARY)
 	  printf 'FAIL %-20s %6.2f s  (%s)\n' $* $$seconds $(SIM_DIR)/$*.log; \
 	  grep -m 12 -e 'BENCH' -e '%Error' $(SIM_DIR)/$*.log; false; \
 	fi
+
+# Spill-rate bench: key-port stalls under spill traffic, against the RTL folder SPILL_RATE_RTL
+# (one holding rtl/). The build folder keeps the name of the folder it was built from, so
+# that pointing SPILL_RATE_RTL elsewhere builds again.
+SPILL_RATE_RTL ?= .
+SPILL_RATE_DIR ?= build/spill_rate
+SPILL_RATE_SOURCES = $(SPILL_RATE_RTL)/rtl/ucu_pkg.sv $(sort $(wildcard $(SPILL_RATE_RTL)/rtl/common/*.sv)) \
+                     $(sort $(wildcard $(SPILL_RATE_RTL)/rtl/slice/*.sv)) $(sort $(wildcard $(SPILL_RATE_RTL)/rtl/top/*.sv)) \
+                     $(sort $(wildcard macros/*.sv))
+SPILL_RATE_BINARY = $(SPILL_RATE_DIR)/obj/Vucu_spill_rate_tb
+SPILL_RATE_RUNS := one_bank_half one_bank_full two_bank_turns two_bank_pairs two_bank_quarter four_slices rotating_banks
+
+$(SPILL_RATE_DIR)/rtl_folder: FORCE
+	@mkdir -p $(@D)
+	@echo '$(abspath $(SPILL_RATE_RTL))' | cmp -s - $@ || echo '$(abspath $(SPILL_RATE_RTL))' > $@
+
+$(SPILL_RATE_BINARY): tb/ucu_spill_rate_tb.sv $(SPILL_RATE_SOURCES) $(SPILL_RATE_DIR)/rtl_folder tools/sim.mk
+	poppy verilate --binary --timing -j $(SIM_THREADS) --top-module ucu_spill_rate_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique -Mdir $(SPILL_RATE_DIR)/obj tb/ucu_spill_rate_tb.sv $(SPILL_RATE_SOURCES) \
+	  $(addprefix -v ,$(SIM_CELLS)) > $(SPILL_RATE_DIR)/build.log 2>&1 || { tail -30 $(SPILL_RATE_DIR)/build.log; false; }
+
+.PHONY: spill-rate-bench
+
+# Every run, with the same verdict as sim-%, and its case lines
+spill-rate-bench: $(SPILL_RATE_BINARY)
+	@echo "RTL $(abspath $(SPILL_RATE_RTL))"; \
+	failed=0; \
+	for run in $(SPILL_RATE_RUNS); do \
+	  log=$(SPILL_RATE_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  status=0; $(SPILL_RATE_BINARY) +test=$$run $(SIM_RUN_FLAGS) > $$log 2>&1 || status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log && \
+	     [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    printf 'PASS %-20s %6.2f s\n' $$run $$seconds; \
+	  else \
+	    printf 'FAIL %-20s %6.2f s  (%s)\n' $$run $$seconds $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep -e '^case' $$log || true; \
+	  grep -m 12 -e 'BENCH FAIL' -e 'BENCH ERROR' -e '%Error' $$log || true; \
+	done; \
+	echo "$$(( $(words $(SPILL_RATE_RUNS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
