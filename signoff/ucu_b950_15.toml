@@ -1,6 +1,6 @@
 # Pointer-UCU unit top level, release 1.5's 950 MHz grade on the revision B
 # outline: release 1.1's function with six-entry spill queues, laid out again
-include = ["signoff/ucu_b950.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_spill_bit63.toml", "signoff/eco1_bench.toml", "signoff/bumps_b.toml"]
+include = ["signoff/ucu_b950.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_spill_bit63.toml", "signoff/eco1_bench.toml", "signoff/spill_rate_bench.toml", "signoff/bumps_b.toml"]
 design = "designs/ucu_b950_15.json"
 
 [vars]

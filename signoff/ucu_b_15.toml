@@ -2,7 +2,7 @@
 # function with six-entry spill queues, laid out again with spare cell
 # groups and decap fill
 include = ["signoff/ucu_b_spare.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml",
-           "signoff/r15_bench.toml", "signoff/bumps_b.toml", "signoff/ucu_b_15_common.toml"]
+           "signoff/r15_bench.toml", "signoff/spill_rate_bench.toml", "signoff/bumps_b.toml", "signoff/ucu_b_15_common.toml"]
 
 # The footprint of the tops that it replaces on revision B
 [frozen]

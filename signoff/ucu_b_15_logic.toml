@@ -1,7 +1,7 @@
 # Pointer-UCU unit top level, release 1.5 on revision B, held to release
 # 1.5 on revision A. It is run with --only frozen.
 include = ["signoff/ucu_b_spare.limits.toml", "signoff/ucu_common.toml", "signoff/ucu_fabric_reset.toml", "signoff/ucu_modes.toml",
-           "signoff/r15_bench.toml", "signoff/bumps_b.toml", "signoff/ucu_b_15_common.toml"]
+           "signoff/r15_bench.toml", "signoff/spill_rate_bench.toml", "signoff/bumps_b.toml", "signoff/ucu_b_15_common.toml"]
 
 # B lays out A's netlist with A's chains and A's spare groups, so only
 # sizing, buffering and repair may differ, and the pins keep their shapes
