@@ -25,8 +25,8 @@ The plan was reviewed against the requirements before any RTL was written, and a
    * - R3
      - A four-entry spill queue with three updates in flight could overflow, because the registered hold was decided a cycle early.
      - serious
-     - Five entries a bank, and a room check that counts every update in flight as a spill, folded into the registered hold.
-     - ``spill`` (every bank spilling with ``spill_ready`` low), ``workload`` (throughput with empty queues), RTL assertion on queue overflow
+     - Six entries a bank, and a room check that counts every update in flight as a spill, folded into the registered hold, so the router stops only once two words wait in one bank's queue. Releases 1.0 to 1.4 had five, which stopped the router whenever one word waited in a bank updated every cycle.
+     - ``spill`` (every bank spilling with ``spill_ready`` low), ``workload`` (throughput with empty queues), RTL assertion on queue overflow, and the spill-rate bench (``tb/ucu_spill_rate_tb.sv``: one and two banks spilling at or below one word a cycle, and the four slices together at one word a cycle, with no cycle of ``key{s}_ready`` at 0), which fails on five entries
    * - R4
      - A toggle handshake replayed or invented a transfer when one clock domain was reset alone.
      - serious

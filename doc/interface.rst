@@ -140,9 +140,9 @@ Updates of one entry in back-to-back cycles never stall, and each sees the resul
 Throughput
 ----------
 
-Each slice accepts one vector per cycle as long as the unique keys of each vector land in distinct banks. A vector that puts m of its unique keys on one bank, and no more on any other, takes m cycles. So each extra key on a bank costs exactly one cycle. A vector with no real key takes one cycle. The key ports stay ready under sustained traffic that meets these rules, provided the result and spill-out ports are ready.
+Each slice accepts one vector per cycle as long as the unique keys of each vector land in distinct banks. A vector that puts m of its unique keys on one bank, and no more on any other, takes m cycles. So each extra key on a bank costs exactly one cycle. A vector with no real key takes one cycle. The key ports stay ready under sustained traffic that meets these rules, provided the result and spill-out ports are ready and the spill-out port can keep up: the vectors that the four slices accept in any n consecutive cycles make at most n spill words and end markers in all, which is one word a cycle. Bursts above that rate can cost a slice a cycle now and then. In releases 1.0 to 1.4 the key port of a slice could also stop for one cycle in five to seven while one or two of its banks spilled at that rate or below it.
 
-A slice's table update logic can be stopped by back-pressure from the spill-out port. Each slice has a spill path of five words per bank, 256 words in the spill buffer and a few registers. When it is full, the slice stops accepting vectors until ``spill_ready`` drains it.
+A slice's table update logic can be stopped by back-pressure from the spill-out port. Each slice has a spill path of six words per bank (five in releases 1.0 to 1.4), 256 words in the spill buffer and a few registers. When it is full, the slice stops accepting vectors until ``spill_ready`` drains it.
 
 Streams and the drain
 ---------------------

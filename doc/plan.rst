@@ -70,13 +70,17 @@ Router, hold and spill room
 
 The router takes, for every bank, the lowest slot that maps to it, and repeats until no slot remains. Because the hash stage counted the keys of each bank, the number of passes is known from a register: it is the largest per-bank count, and one for a vector with no real key. While a vector needs another pass, a registered hold stops cycles 3 to 12 through their clock-gate enables, and the slice's input skid buffer takes the one vector that was in flight. So every extra key on a bank costs exactly one cycle, and the input port stays ready through a single-cycle hold.
 
-Each bank has a spill queue of five entries. An update can spill only in T1, so three updates can be in flight behind the router (cycles 13, 14 and 15) when the router issues a fourth. The hold is computed one cycle ahead and also stops the router when
+Each bank has a spill queue of six entries. An update can spill only in T1, so three updates can be in flight behind the router (cycles 13, 14 and 15) when the router issues a fourth. The hold is computed one cycle ahead and also stops the router when
 
 .. code-block:: text
 
-   queue_count + in_flight(13..15) + 1  >  5
+   queue_count + in_flight(13..15) + issued + 1  >  6
 
-for any bank, as if every update in flight spilled. With five entries this never costs a cycle while the queue is empty (0 + 3 + 1 = 4), and the queue can never overflow, because every update that reaches T1 had a free entry reserved for it when it was issued. With four entries the same rule would stop the router on every cycle with three updates in flight, which is the case that the review found.
+for any bank, as if every update in flight spilled and one more were issued in the next cycle. The queue can never overflow, because every update that reaches T1 had a free entry reserved for it when it was issued.
+
+A spilled word waits at least one cycle in its queue before the spill merge takes it, and the count in that cycle still holds it. So a bank that is updated in every cycle and spills has one word in its queue in most cycles, and the rule must let 1 + 3 + 1 + 1 = 6 pass. With six entries the router stops only once two words wait in one bank's queue. Two words wait in one queue only when the slice makes spill words faster than the merge takes them, which is one a cycle. For example, two banks spill in the same cycle and the one served second spills again in the next. So the key ports stay ready while the unit makes at most n spill words and end markers in any n consecutive cycles, which is the spill-out port's rate. A burst above that rate costs a cycle now and then, and a sustained excess fills the spill buffer and stops the slice through ``spill_ready``.
+
+Releases 1.0 to 1.4 had five entries a bank. The same rule then stopped the router whenever one word waited in a bank that was updated in every cycle, so a bank that spilled every other cycle cost the key port one cycle in seven. The sixth entries of eight banks are 296 flops more in each slice, 1.8% of its cell area after synthesis.
 
 Table banks
 ~~~~~~~~~~~
