@@ -91,19 +91,7 @@ foreach sdc $::env(SDC_FILES) {
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# The timer passes no clock edge through an ICG whose SE is held at 1, which
-# leaves every gated register untimed in shift. We hold scan_en at the scan
-# flops' SE pins instead and leave the clock gates' test enable free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  set_case_analysis 1 $scan_enables
-  puts "shift: scan_en held at [llength $scan_enables] scan flops"
-}
-
-# Every endpoint timed. In shift the flops' D pins are cut off by their scan
-# enable, so only those may stay unconstrained.
+# Every endpoint timed
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set open {}
 foreach line [split $text "\n"] {
@@ -111,15 +99,44 @@ foreach line [split $text "\n"] {
   if {$name eq "" || [string match "Warning*" $name]} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {$mode eq "shift" && [llength $pin] && [get_property $pin lib_pin_name] eq "D"
-      && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
   lappend open $name
 }
 if {[llength $open]} {
   lappend misses "[llength $open] unconstrained endpoints, such as [lindex $open 0]"
+}
+
+# scan_en is free in shift, so setup and hold must be timed at the test
+# enable of every scan flop and clock gate. The spare flops' enables are
+# tied, and a constant has no paths.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ ICG*"]
+  set enables [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  set driven [lmap pin $enables {expr {[sta::pin_sim_logic_value $pin] in {0 1} ? [continue] : $pin}}]
+  set report [open $out/scan_enable.txt w]
+  set line [format "shift: %d of %d SE pins are not tied" [llength $driven] [llength $enables]]
+  puts $line
+  puts $report $line
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set found [find_timing_paths -path_delay $side -to $driven -group_path_count [llength $driven] \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set timed {}
+    foreach path $found {
+      if {[get_full_name [get_property $path startpoint]] eq "scan_en"} {
+        dict set timed [get_full_name [get_property $path endpoint]] 1
+      }
+    }
+    set worst [expr {[llength $found] ? [format "%.1f ps" [tcl::mathfunc::min {*}[lmap path $found {get_property $path slack}]]] : "none"}]
+    set line [format "shift: scan_en %s timed at %d SE pins, worst slack %s" $check [dict size $timed] $worst]
+    puts $line
+    puts $report $line
+    set missing [lmap pin $driven {expr {[dict exists $timed [get_full_name $pin]] ? [continue] : [get_full_name $pin]}}]
+    if {[llength $missing]} {
+      puts $report "no $check path from scan_en: [join $missing { }]"
+      lappend misses "scan_en $check untimed at [llength $missing] SE pins, such as [lindex $missing 0]"
+    }
+  }
+  close $report
 }
 
 # Setup and hold at each corner
@@ -161,8 +178,7 @@ foreach end $ends {
 close $report
 
 # Insertion delay and skew at SS, from each clock port to every flop and
-# macro clock pin, through the slices. Shift holds every clock gate open, so
-# the functional mode alone is measured.
+# macro clock pin, through the slices, in the functional mode
 if {$mode eq "func"} {
   set banks [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
   set spill_rams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]

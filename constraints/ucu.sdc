@@ -101,8 +101,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
 # bound below. A delay on hclk too would put the whole core's scan_en tree
 # under the hclk to clk bound, counted from 40% of the hclk period. test_mode is
 # set before any clock runs and then stays, so it gets no outside delay.
-set_input_delay {*}$core -max $core_test [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# The shift mode bounds scan_en on its own (ucu_shift_scan_en.sdc).
+if {![info exists scan_en_own_bound]} {
+    set_input_delay {*}$core -max $core_test [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$core 0 [get_ports test_mode]
 
 # Core reset

@@ -9,10 +9,12 @@
 #   and the shift mode at 1 with both reset pins held inactive, so no path
 #   through the reset bypass is timed in either. Here it is held at 0.
 # - scan_en is held at 0 in the functional mode, and changes only between
-#   shift and capture at the 10 ns test clock, where the shift mode times
-#   its setup. Timed at the core period from the east edge, its paths to the
-#   slices missed by up to 200 ps and took all of the tree stage's repair,
-#   which then left the functional paths missing (run r10). Its setup is not
-#   timed here; its hold is.
+#   shift and capture. Timed at the core period from the east edge with 40%
+#   of the period outside, its paths to the slices missed by up to 200 ps
+#   and took all of the tree stage's repair, which then left the functional
+#   paths missing (run r10). Its setup is not timed here; its hold is. The
+#   shift mode of release 1.5 bounds its setup by one core period from the
+#   pin, and release 1.5's grade reads that bound in its flow in place of
+#   this file.
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]

@@ -39,11 +39,11 @@ grade-sources: $(sort $(RTL_ucu_slice_b950) $(RTL_ucu_b950))
 # level's own, and at the top the flow's own additions (constraints/ucu_flow.sdc),
 # in one file for the tools that read one
 grade_flow_sdc_ucu_b950 := constraints/ucu_flow.sdc
-grade_sdc_files = $(GRADE_SDC) constraints/$(call base_level,$(1)).sdc $(grade_flow_sdc_$(1))
+grade_sdc_files = $(GRADE_SDC) $(grade_flow_first_$(1)) constraints/$(call base_level,$(1)).sdc $(grade_flow_sdc_$(1))
 define grade_sdc
 $(BUILD)/$(1)/constraints.sdc: $(call grade_sdc_files,$(1)) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "# $(1): $(GRADE_SDC) followed by constraints/$(call base_level,$(1)).sdc$(addprefix $(space)followed by ,$(grade_flow_sdc_$(1)))"; \
+	@{ echo "# $(1): $(subst $(space), followed by ,$(strip $(call grade_sdc_files,$(1))))"; \
 	  cat $(call grade_sdc_files,$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef

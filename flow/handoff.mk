@@ -11,8 +11,7 @@ HANDOFF_MODES := func shift
 
 # Layout folders of each revision, and of release 1.1, whose tops come
 # from the ECO levels and whose slices are release 1.0's, and of releases
-# 1.2 and 1.3, and of release 1.4, whose tops come from its ECO levels on
-# release 1.3's slices
+# 1.2, 1.3 and 1.5
 handoff_name_a := A
 handoff_name_b := B
 handoff_name_a_eco1 := A, release 1.1
@@ -20,8 +19,9 @@ handoff_name_b_eco1 := B, release 1.1
 handoff_name_b950 := B, release 1.2 (950 MHz grade)
 handoff_name_a_spare := A, release 1.3 (tapeout database)
 handoff_name_b_spare := B, release 1.3 (tapeout database)
-handoff_name_a_eco2 := A, release 1.4 (metal-only ECO)
-handoff_name_b_eco2 := B, release 1.4 (metal-only ECO)
+handoff_name_a_15 := A, release 1.5
+handoff_name_b_15 := B, release 1.5
+handoff_name_b950_15 := B, release 1.5 (950 MHz grade)
 handoff_suffix_a :=
 handoff_suffix_b := _b
 handoff_suffix_a_eco1 :=
@@ -29,16 +29,16 @@ handoff_suffix_b_eco1 := _b
 handoff_suffix_b950 := _b950
 handoff_suffix_a_spare := _spare
 handoff_suffix_b_spare := _b_spare
-handoff_suffix_a_eco2 := _spare
-handoff_suffix_b_eco2 := _b_spare
+handoff_suffix_a_15 := _15
+handoff_suffix_b_15 := _b_15
+handoff_suffix_b950_15 := _b950_15
 handoff_level_a_eco1_ucu := ucu_eco1
 handoff_level_b_eco1_ucu := ucu_b_eco1
-handoff_level_a_eco2_ucu := ucu_eco2
-handoff_level_b_eco2_ucu := ucu_b_eco2
 handoff_flow = $(BUILD)/$(or $(handoff_level_$(1)_$(2)),$(2)$(handoff_suffix_$(1)))
 
 # The grade's constraints start with its file, which sets the core period
 handoff_sdc_prefix_b950 = $(GRADE_SDC)
+handoff_sdc_prefix_b950_15 = $(GRADE_SDC)
 
 # Clocks whose insertion each level's timing views must carry
 handoff_clocks_ucu_slice := clk
@@ -118,20 +118,18 @@ $(3)/$(2).lef: $(4)/inputs.stamp
 	$$(call layout_run,flow/abstract.tcl,$(6)/abstract_$(2).log)
 	@test -s $$@
 
-# Timing views in func mode, without the driving cells, which the model
-# would count into every arc. The database is loaded with the level's own
-# constraints, and the mode's are read once the clocks are propagated.
+# Timing views from the level's own constraints, in which the test pins are
+# free, so that the model carries arcs on scan_en, test_mode and the scan
+# ports for the chip's shift mode. The driving cells are left out, since
+# the model would count them into every arc. The database is loaded with
+# the same constraints, which are read again once the clocks are propagated.
 $(4)/$(2)_level.sdc: $(handoff_sdc_prefix_$(1)) constraints/$(2).sdc
 	@mkdir -p $$(@D)
 	cat $$^ | grep -v 'set_driving_cell' > $$@
 
-$(4)/$(2)_func.sdc: $(handoff_sdc_prefix_$(1)) constraints/$(2)_func.sdc constraints/$(2).sdc
-	@mkdir -p $$(@D)
-	cat $$^ | grep -v 'set_driving_cell' > $$@
-
-$(3)/$(2)_%.lib: $(4)/inputs.stamp $(4)/$(2)_level.sdc $(4)/$(2)_func.sdc
+$(3)/$(2)_%.lib: $(4)/inputs.stamp $(4)/$(2)_level.sdc
 	@mkdir -p $$(@D) $(6)
-	$$(call handoff_env,$(2),$(4)) VIEW_FILE=$$@ VIEW_CORNER=$$* SDC_FILE=$(4)/$(2)_level.sdc VIEW_SDC=$(4)/$(2)_func.sdc \
+	$$(call handoff_env,$(2),$(4)) VIEW_FILE=$$@ VIEW_CORNER=$$* SDC_FILE=$(4)/$(2)_level.sdc VIEW_SDC=$(4)/$(2)_level.sdc \
 	$$(call layout_run,flow/handoff_liberty.tcl,$(6)/liberty_$(2)_$$*.log)
 	@grep -E '^(Clock |views:)|[0-9] latency$$$$' $(6)/liberty_$(2)_$$*.log || true
 	@test -s $$@
@@ -148,11 +146,18 @@ $(HANDOFF_CORNERS:%=$(3)/$(2)_%.spef): $(4)/$(2).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# Constraints by mode, the mode file first, after the grade's file if any
-$(3)/$(2)_%.sdc: $(handoff_sdc_prefix_$(1)) constraints/$(2)_%.sdc constraints/$(2).sdc
+# Constraints by mode, the mode file first, after the grade's file if any,
+# and the top's shift mode with scan_en's second clock last
+$(3)/$(2)_func.sdc: $(handoff_sdc_prefix_$(1)) constraints/$(2)_func.sdc constraints/$(2).sdc
 	@mkdir -p $$(@D)
-	{ echo "# $(2), $$* mode: $(addsuffix $(space)followed by ,$(handoff_sdc_prefix_$(1)))constraints/$(2)_$$*.sdc followed by constraints/$(2).sdc"; cat $$^; } > $$@
+	{ echo "# $(2), func mode: $$(subst $$(space), followed by ,$$^)"; cat $$^; } > $$@
+
+$(3)/$(2)_shift.sdc: $(handoff_sdc_prefix_$(1)) constraints/$(2)_shift.sdc constraints/$(2).sdc $(handoff_shift_last_$(2))
+	@mkdir -p $$(@D)
+	{ echo "# $(2), shift mode: $$(subst $$(space), followed by ,$$^)"; cat $$^; } > $$@
 endef
+
+handoff_shift_last_ucu := constraints/ucu_shift_scan_en.sdc
 
 # handoff_revision REVISION
 define handoff_revision
@@ -173,7 +178,7 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call hando
 	@cat $$@
 endef
 
-HANDOFF_REVISIONS := a b a_eco1 b_eco1 b950 a_spare b_spare a_eco2 b_eco2
+HANDOFF_REVISIONS := a b a_eco1 b_eco1 b950 a_spare b_spare a_15 b_15 b950_15
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 .PHONY: handoff

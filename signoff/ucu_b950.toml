@@ -26,7 +26,7 @@ sdc = ["constraints/grade_950.sdc", "constraints/ucu_func.sdc", "constraints/ucu
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/grade_950.sdc", "constraints/ucu_shift.sdc", "constraints/ucu.sdc"]
+sdc = ["constraints/grade_950.sdc", "constraints/ucu_shift.sdc", "constraints/ucu.sdc", "constraints/ucu_shift_scan_en.sdc"]
 
 # The grade has release 1.1's footprint on revision B: a new netlist and
 # tree inside the same outline, pins and ports, so the chip's floorplan and

@@ -5,4 +5,4 @@ sdc = ["constraints/ucu_func.sdc", "constraints/ucu.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ucu_shift.sdc", "constraints/ucu.sdc"]
+sdc = ["constraints/ucu_shift.sdc", "constraints/ucu.sdc", "constraints/ucu_shift_scan_en.sdc"]
