@@ -18,8 +18,8 @@ export THREADS
 BUILD := build/flow
 
 .PHONY: all ci synth slice-synth top-synth slice-place top-place slice-views slice-check top-check \
-        slice-place-check top-place-check check-selftest slice-equiv slice-bench top-bench eco1-bench grade-bench eco2-bench \
-        slice-early top-early slice-b-early top-b-early slice-b-views versions clean FORCE
+        slice-place-check top-place-check check-selftest slice-equiv slice-bench top-bench eco1-bench grade-bench r15-bench grade15-bench \
+        slice-b-views versions clean FORCE
 
 all: slice-place top-place
 
@@ -262,8 +262,6 @@ include checks/spares.mk
 include flow/spare_stages.mk
 $(foreach level,$(R15_SLICE_LEVELS),$(eval $(call slice_views,$(level))))
 
-# Release 1.4, a metal-only ECO on the tapeout tops
-include eco/eco2.mk
 
 # Short names
 slice-synth: $(BUILD)/ucu_slice/1_synth.v
@@ -318,9 +316,8 @@ slice-equiv: $(BUILD)/ucu_slice/$(EQUIV_STAGE).odb $(MACRO_LIBS)
 	@$(call equiv_job,ucu_slice,clk,scan_en=0,$(EQUIV_DIR)/job.yaml)
 	$(call equiv_run,$(EQUIV_DIR),equiv.log)
 
-# Sign-off runs, each in its own folder: the testbench and its mutants, and the constraints
-# and taps on the placed DEFs. Revision B has the netlist and constraints of
-# revision A, and its outline is not laid out yet, so its runs take A's DEFs.
+# Sign-off runs, each in its own folder: the testbench and its mutants, and
+# the constraints and taps of every delivered level
 SIGNOFF_DIR := build/ci/signoff
 signoff_run = signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_DIR)/$(2)
 
@@ -332,51 +329,102 @@ eco1-bench: eco1-sources
 	$(call signoff_run,ucu_eco1,ucu_eco1_bench) --only lock,design,bench
 grade-bench: eco1-sources grade-sources
 	$(call signoff_run,ucu_b950,ucu_b950_bench) --only lock,design,bench
-eco2-bench: eco2-sources
-	$(call signoff_run,ucu_eco2,ucu_eco2_bench) --only lock,design,bench
+r15-bench: r15-sources
+	$(call signoff_run,ucu_15,ucu_15_bench) --only lock,design,bench
+grade15-bench: r15-sources
+	$(call signoff_run,ucu_b950_15,ucu_b950_15_bench) --only lock,design,bench
 
-slice-early: $(BUILD)/ucu_slice/3_2_detail_place.def
-	$(call signoff_run,ucu_slice,ucu_slice_early) --early $<
-top-early: $(BUILD)/ucu/3_2_detail_place.def slice-views
-	$(call signoff_run,ucu,ucu_early) --early $<
-slice-b-early: $(BUILD)/ucu_slice/3_2_detail_place.def
-	$(call signoff_run,ucu_slice_b,ucu_slice_b_early) --early $<
-top-b-early: $(BUILD)/ucu/3_2_detail_place.def
-	$(call signoff_run,ucu_b,ucu_b_early) --early $<
+# early_run LEVEL,INPUT: the early checks, which must end SIGNOFF PARTIAL.
+# A run that stops before its verdict leaves no such line, so it fails too.
+early_run = mkdir -p $(SIGNOFF_DIR); $(call signoff_run,$(1),$(1)_early) --early $(2) 2>&1 \
+  | tee $(SIGNOFF_DIR)/$(1)_early.log || true; \
+  tail -n 1 $(SIGNOFF_DIR)/$(1)_early.log | grep '^SIGNOFF PARTIAL ' || { echo "$(1): no SIGNOFF PARTIAL verdict"; false; }
+slice_view_files = $(addprefix $(BUILD)/$(1)/views/ucu_slice,.lef _slow.lib _typical.lib _fast.lib)
+
+# Release 1.5's levels, one by one (make LEVEL-early). The slices are judged
+# on their own placements. The tops are judged on their own netlists, with
+# their slices' views, because a top's placement needs the final pins of its
+# reference: release 1.1's ECO tops, and for B the routed A top.
+R15_EARLY := $(R15_LEVELS:%=%-early)
+.PHONY: r15-early $(R15_EARLY)
+
+ucu_slice_15-early: $(BUILD)/ucu_slice_15/3_2_detail_place.def
+	$(call early_run,ucu_slice_15,$<)
+ucu_15-early: $(BUILD)/ucu_15/1_synth.v $(call slice_view_files,ucu_slice_15)
+	$(call early_run,ucu_15,$<)
+ucu_slice_b_15-early: $(BUILD)/ucu_slice_b_15/3_2_detail_place.def
+	$(call early_run,ucu_slice_b_15,$<)
+ucu_b_15-early: $(BUILD)/ucu_b_15/1_synth.v $(call slice_view_files,ucu_slice_b_15)
+	$(call early_run,ucu_b_15,$<)
+ucu_slice_b950_15-early: $(BUILD)/ucu_slice_b950_15/3_2_detail_place.def
+	$(call early_run,ucu_slice_b950_15,$<)
+ucu_b950_15-early: $(BUILD)/ucu_b950_15/1_synth.v $(call slice_view_files,ucu_slice_b950_15)
+	$(call early_run,ucu_b950_15,$<)
+
+# All six, EARLY_JOBS at a time. One make runs them, so that the stages they
+# share are built once, and never by two jobs together.
+EARLY_JOBS ?= 3
+r15-early:
+	@rm -f $(R15_LEVELS:%=$(SIGNOFF_DIR)/%_early.log)
+	@status=0; $(MAKE) --no-print-directory -k -j$(EARLY_JOBS) -O $(R15_EARLY) || status=1; \
+	for level in $(R15_LEVELS); do \
+	  echo "$$level: $$(tail -n 1 $(SIGNOFF_DIR)/$${level}_early.log 2>/dev/null || echo no verdict)"; done; \
+	exit $$status
 
 # Continuous integration. Each lane is a list of steps that run in turn,
 # and the lanes run side by side. Steps that build the same files must
 # share a lane, since their stamps would race. A failed step does not stop
 # the others, and a step after it that needs its result fails in turn.
-CI_LANES := slice-bench top-bench "eco1-bench grade-bench eco2-bench" \
-  "slice-global slice-detail slice-equiv slice-early slice-b-early slice-place-check check-selftest \
-   top-detail top-early top-b-early top-place-check spare-ci"
+# Release 1.5's levels take their sources from the same patched copies as
+# the release benches, and their pins from release 1.0's slice, so all of
+# these share the one lane.
+CI_LANES := slice-bench top-bench \
+  "slice-global slice-detail slice-equiv slice-place-check check-selftest top-detail top-place-check \
+   eco1-bench grade-bench r15-bench grade15-bench spill-rate-r15 spill-rate-grade15 spill-rate-selftest r15-early spare-ci"
 
 ci:
 	@MAKE="$(MAKE)" bash checks/ci_summary.sh $(CI_LANES)
 
-# Release 1.3's slice database to its final spare report, and the report's
-# self-test on it
+# Release 1.5's A slice database to its final spare report, and the
+# report's self-test on it
 .PHONY: spare-ci
-spare-ci: $(BUILD)/ucu_slice_spare/reports/spares_final.txt
-	$(MAKE) --no-print-directory spare-report-selftest
+spare-ci: $(BUILD)/ucu_slice_15/reports/spares_final.txt
+	$(MAKE) --no-print-directory spare-report-selftest SELFTEST_DEF=$(BUILD)/ucu_slice_15/6_final.def \
+	  SELFTEST_EXPECT=$(BUILD)/ucu_slice_15/reports/spares.txt
 
 # The project's own checks, on the final outputs of one revision as they
-# stand (REV=a or REV=b, a_eco1 or b_eco1 for release 1.1's tops, b950 for
-# release 1.2's grade, a_spare or b_spare for release 1.3, a_eco2 or b_eco2
-# for release 1.4's tops on release 1.3's slices), each into its own folder. They rebuild none of them,
-# since a layout run may be writing there. `make checks` runs them on every
-# revision, and the pin comparisons.
-REV ?= a
-REVISIONS := a b a_eco1 b_eco1 b950 a_spare b_spare a_eco2 b_eco2
+# stand, each into its own folder: REV=a or b for release 1.0, a_eco1 or
+# b_eco1 for release 1.1's tops, b950 for release 1.2's grade, a_spare or
+# b_spare for release 1.3, a_15, b_15 or b950_15 for release 1.5. They
+# rebuild none of them, since a layout run may be writing there. `make
+# checks` runs them on every revision, and the pin comparisons.
+REV ?= a_15
+REVISIONS := a b a_eco1 b_eco1 b950 a_spare b_spare a_15 b_15 b950_15
+rev_levels_a := ucu_slice ucu
+rev_levels_b := ucu_slice_b ucu_b
+rev_levels_a_eco1 := ucu_slice ucu_eco1
+rev_levels_b_eco1 := ucu_slice_b ucu_b_eco1
+rev_levels_b950 := ucu_slice_b950 ucu_b950
+rev_levels_a_spare := ucu_slice_spare ucu_spare
+rev_levels_b_spare := ucu_slice_b_spare ucu_b_spare
+rev_levels_a_15 := ucu_slice_15 ucu_15
+rev_levels_b_15 := ucu_slice_b_15 ucu_b_15
+rev_levels_b950_15 := ucu_slice_b950_15 ucu_b950_15
 rev_check = $(if $(filter $(REV),$(REVISIONS)),,$(error REV must be one of $(REVISIONS)))
-outline_suffix = $(rev_check)$(if $(filter b950,$(REV)),_b950,$(if $(filter b%,$(REV)),_b))
-slice_suffix = $(outline_suffix)$(if $(filter %_spare %_eco2,$(REV)),_spare)
-SLICE_LEVEL = ucu_slice$(slice_suffix)
-TOP_LEVEL = $(if $(filter %_eco2,$(REV)),ucu$(outline_suffix)_eco2,ucu$(slice_suffix)$(if $(filter %_eco1,$(REV)),_eco1))
-# The grade's constraints start with its period, and its RTL is release 1.1's
-check_sdc_prefix = $(if $(filter b950,$(REV)),$(GRADE_SDC))
-check_rtl_dir = $(if $(filter b950,$(REV)),$(GRADE_SRC),$(if $(filter %_eco1 %_spare,$(REV)),$(GRADE_BASE),$(if $(filter %_eco2,$(REV)),$(ECO2_SRC))))
+SLICE_LEVEL = $(rev_check)$(word 1,$(rev_levels_$(REV)))
+TOP_LEVEL = $(rev_check)$(word 2,$(rev_levels_$(REV)))
+# The grade's constraints start with its period. Each release's RTL is its
+# patched copy; release 1.0's is rtl/ itself.
+check_sdc_prefix = $(if $(filter b950 b950_15,$(REV)),$(GRADE_SDC))
+rev_rtl_dir_a_eco1 = $(GRADE_BASE)
+rev_rtl_dir_b_eco1 = $(GRADE_BASE)
+rev_rtl_dir_a_spare = $(GRADE_BASE)
+rev_rtl_dir_b_spare = $(GRADE_BASE)
+rev_rtl_dir_b950 = $(GRADE_SRC)
+rev_rtl_dir_a_15 = $(R15_SRC)
+rev_rtl_dir_b_15 = $(R15_SRC)
+rev_rtl_dir_b950_15 = $(GRADE15_SRC)
+check_rtl_dir = $(rev_rtl_dir_$(REV))
 CHECK_RTL = $(if $(check_rtl_dir),$(addprefix $(check_rtl_dir)/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL)),$(SIM_RTL))
 CHECK_DIR = build/checks/$(REV)
 CHECKS := check-floorplan check-vt check-flat check-scan check-xcheck
@@ -418,8 +466,11 @@ report-cells:
 
 # Flat timing: each level's parasitics, then one session a mode. The bank
 # and spill SRAMs' views are read from the kit.
+# The shift mode reads scan_en's second clock last, as sign-off does.
+FLAT_SHIFT_LAST := constraints/ucu_shift_scan_en.sdc
 FLAT_DIR = $(CHECK_DIR)/flat
-flat_env = MODE=$(1) OUT_DIR=$(FLAT_DIR) SDC_FILES="$(check_sdc_prefix) constraints/ucu_$(1).sdc constraints/ucu.sdc" \
+flat_env = MODE=$(1) OUT_DIR=$(FLAT_DIR) \
+  SDC_FILES="$(check_sdc_prefix) constraints/ucu_$(1).sdc constraints/ucu.sdc $$(test $(1) = shift && echo $(FLAT_SHIFT_LAST))" \
   SLICE_NETLIST=$(BUILD)/$(SLICE_LEVEL)/6_final.v TOP_NETLIST=$(BUILD)/$(TOP_LEVEL)/6_final.v \
   SLICE_SPEF=$(FLAT_DIR)/ucu_slice.spef TOP_SPEF=$(FLAT_DIR)/ucu.spef \
   MACRO_LIBS="$(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)"
@@ -482,51 +533,52 @@ check-xcheck: check-cell-models
 # on each in turn, then the project's own checks on its revisions. Every
 # part runs, and the run fails unless each level says SIGNOFF PASS and the
 # checks pass. The verdicts are read in a line of their own, so that make -n
-# runs no sign-off. RELEASE chooses the release (1.0 to 1.4, or all).
+# runs no sign-off. RELEASE chooses the release (1.0 to 1.3, 1.5, or all);
+# release 1.4's metal-only ECO is built and signed off at commit 03efb23.
 # A top's levels check reads its slices' own runs, so release 1.1 signs off
 # release 1.0's slices again before its tops. SIGNOFF_FLAGS passes options
 # to each run, such as --record or --release.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 SIGNOFF_FLAGS ?=
 release_levels_1.0 := ucu_slice ucu ucu_slice_b ucu_b
 release_levels_1.1 := ucu_slice ucu_slice_b ucu_eco1 ucu_b_eco1
 release_levels_1.2 := ucu_slice_b950 ucu_b950
 release_levels_1.3 := ucu_slice_spare ucu_spare ucu_slice_b_spare ucu_b_spare
-# Release 1.4 signs off release 1.3's slices again under its ECO tops
-release_levels_1.4 := ucu_slice_spare ucu_slice_b_spare $(ECO2_LEVELS)
-release_levels_all := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1 $(release_levels_1.2) $(release_levels_1.3) $(ECO2_LEVELS)
-# Release 1.1 on B is also held to release 1.1 on A by a second
-# configuration, whose frozen check alone runs
+release_levels_1.5 := $(R15_LEVELS)
+release_levels_all := ucu_slice ucu ucu_slice_b ucu_b ucu_eco1 ucu_b_eco1 $(release_levels_1.2) $(release_levels_1.3) \
+  $(release_levels_1.5)
+# B's levels are also held to A's by second configurations, whose frozen
+# check alone runs
 release_parts_1.1 := ucu_b_eco1_logic
 release_parts_1.3 := ucu_slice_b_spare_logic ucu_b_spare_logic
-release_parts_1.4 := ucu_b_eco2_logic
-release_parts_all := ucu_b_eco1_logic $(release_parts_1.3) $(release_parts_1.4)
+release_parts_1.5 := ucu_slice_b_15_logic ucu_b_15_logic
+release_parts_all := ucu_b_eco1_logic $(release_parts_1.3) $(release_parts_1.5)
 release_checks_1.0 := a b
 release_checks_1.1 := a_eco1 b_eco1
 release_checks_1.2 := b950
 release_checks_1.3 := a_spare b_spare
-release_checks_1.4 := a_eco2 b_eco2
+release_checks_1.5 := a_15 b_15 b950_15
 release_checks_all := $(REVISIONS)
 release_builds_1.0 := slice-final slice-views top-final slice-b-final slice-b-views top-b-final
 release_builds_1.1 := $(release_builds_1.0) eco1
 release_builds_1.2 := grade
 release_builds_1.3 := spare
-release_builds_1.4 := spare eco2
-release_builds_all := $(release_builds_1.1) grade spare eco2
+release_builds_1.5 := r15
+release_builds_all := $(release_builds_1.1) grade spare r15
 release_pins_1.0 := ucu_slice:ucu_slice_b ucu:ucu_b
 release_pins_1.1 := ucu_eco1:ucu_b_eco1
 release_pins_1.2 := ucu_slice_b:ucu_slice_b950 ucu_b_eco1:ucu_b950
 release_pins_1.3 := ucu_slice_spare:ucu_slice_b_spare ucu_spare:ucu_b_spare ucu_slice:ucu_slice_spare ucu_slice_b:ucu_slice_b_spare \
   ucu_eco1:ucu_spare ucu_b_eco1:ucu_b_spare
-release_pins_1.4 := ucu_eco2:ucu_b_eco2 ucu_spare:ucu_eco2:all ucu_b_spare:ucu_b_eco2:all
-release_pins_all := $(release_pins_1.0) $(release_pins_1.1) $(release_pins_1.2) $(release_pins_1.3) $(release_pins_1.4)
-# Releases 1.2 to 1.4 also rebuild the earlier releases and compare them
-# with their recorded checksums, and release 1.4 lists its masks
+release_pins_1.5 := $(R15_PINS_PAIRS)
+release_pins_all := $(release_pins_1.0) $(release_pins_1.1) $(release_pins_1.2) $(release_pins_1.3) $(release_pins_1.5)
+# Releases 1.2 and later also rebuild the earlier releases that the tree
+# builds and compare them with their recorded checksums
 release_sums_1.2 := check-releases
 release_sums_1.3 := check-releases
-release_sums_1.4 := mask-list check-releases
-release_sums_all := mask-list check-releases
-$(if $(release_levels_$(RELEASE)),,$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or all))
+release_sums_1.5 := check-releases
+release_sums_all := check-releases
+$(if $(release_levels_$(RELEASE)),,$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.5 or all))
 SIGNOFF_LEVELS := $(release_levels_$(RELEASE))
 SIGNOFF_PARTS := $(release_parts_$(RELEASE))
 # The layouts that the levels' frozen checks start from, read from their
@@ -585,10 +637,6 @@ report-drc:
 	  for folder in $$(ls -d build/drc/$${level}_seed* 2>/dev/null); do runs="$$runs $${folder##*_}=$$folder"; done; \
 	  echo "$$level:"; $${PYTHON_EXE:-python3} checks/drc_windows.py --def $(BUILD)/$$level/6_final.def $$runs || status=1; \
 	done; exit $$status; } | tee build/checks/drc_windows.txt
-
-# Release 1.4's mask list and the DRC coverage of its changed windows
-include checks/masks.mk
-include checks/drc_eco.mk
 
 # Worst setup path of each class at one stage of a level (a report, read
 # to judge a placement): make path-classes CLASS_LEVEL=ucu_b950 CLASS_STAGE=3_2_detail_place

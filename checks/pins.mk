@@ -5,11 +5,11 @@ PINS_CHECK_DIR ?= build/checks
 # Pairs of A's level and B's, release 1.1's top too, release 1.2's grade
 # against revision B's levels of releases 1.0 and 1.1, whose outline it
 # keeps, release 1.3's levels against each other and against the
-# footprints that they keep, and release 1.4's tops against each other and,
-# on every edge (a third field, all), against release 1.3's
+# footprints that they keep, and release 1.5's (flow/release_1_5.mk), on
+# every edge (a third field, all) against the levels that they replace
 PINS_PAIRS := ucu_slice:ucu_slice_b ucu:ucu_b ucu_eco1:ucu_b_eco1 ucu_slice_b:ucu_slice_b950 ucu_b_eco1:ucu_b950 \
   ucu_slice_spare:ucu_slice_b_spare ucu_spare:ucu_b_spare ucu_slice:ucu_slice_spare ucu_slice_b:ucu_slice_b_spare \
-  ucu_eco1:ucu_spare ucu_b_eco1:ucu_b_spare ucu_eco2:ucu_b_eco2 ucu_spare:ucu_eco2:all ucu_b_spare:ucu_b_eco2:all
+  ucu_eco1:ucu_spare ucu_b_eco1:ucu_b_spare $(R15_PINS_PAIRS)
 PIN_COMPARE ?= python3 checks/pin_compare.py
 
 .PHONY: check-pins check-pins-selftest

@@ -6,7 +6,8 @@
 # flow with spares and fill for A and B (release 1.4's function), and
 # release 1.2's flow for the 950 MHz grade (release 1.1's function).
 
-R15_PATCHES := eco/spill_room_rtl.patch
+R15_PATCHES := eco/eco2_rtl.patch eco/eco2_tb.patch eco/spill_room_rtl.patch
+GRADE15_PATCHES := eco/spill_room_rtl.patch
 R15_SRC := build/r15/src
 GRADE15_SRC := build/grade15/src
 R15_A_LEVELS := ucu_slice_15 ucu_15
@@ -15,13 +16,10 @@ R15_GRADE_LEVELS := ucu_slice_b950_15 ucu_b950_15
 R15_LEVELS := $(R15_A_LEVELS) $(R15_B_LEVELS) $(R15_GRADE_LEVELS)
 R15_SLICE_LEVELS := ucu_slice_15 ucu_slice_b_15 ucu_slice_b950_15
 
-# Patched copies: release 1.4's RTL and bench (eco/eco2.mk, whose copy
-# holds the slice's sources too), and the grade's RTL
-R15_BASE := build/eco2/src
-R15_BASE_SLICE := $(addprefix $(R15_BASE)/,$(sort $(wildcard rtl/slice/*.sv)))
-R15_BASE_FILES := $(addprefix $(R15_BASE)/,$(RTL_ucu) tb/ucu_ref_pkg.sv tb/ucu_tb.sv) $(R15_BASE_SLICE)
-$(R15_BASE_SLICE): $(R15_BASE)/rtl/ucu_pkg.sv
-	@test -s $@
+# Patched copies. A and B take release 1.1's copy (eco/eco1.mk) with
+# release 1.4's patches and this release's on top, and the grade takes its
+# own copy with this release's patch.
+R15_BASE_FILES := $(GRADE_BASE_RTL) $(addprefix $(GRADE_BASE)/,tb/ucu_ref_pkg.sv tb/ucu_tb.sv)
 RTL_ucu_slice_15 = $(addprefix $(R15_SRC)/,$(RTL_ucu_slice))
 RTL_ucu_15 = $(addprefix $(R15_SRC)/,$(RTL_ucu))
 R15_BENCH := $(addprefix $(R15_SRC)/,tb/ucu_ref_pkg.sv tb/ucu_tb.sv)
@@ -33,7 +31,7 @@ build/r15/src.stamp: $(R15_BASE_FILES) $(R15_PATCHES) FORCE
 $(sort $(RTL_ucu_slice_15) $(RTL_ucu_15)) $(R15_BENCH) &: build/r15/src.stamp
 	rm -rf $(R15_SRC)
 	@mkdir -p $(R15_SRC)
-	cp -r $(R15_BASE)/rtl $(R15_BASE)/tb $(R15_SRC)/
+	cp -r $(GRADE_BASE)/rtl $(GRADE_BASE)/tb $(R15_SRC)/
 	for patch in $(R15_PATCHES); do patch -p1 -s -d $(R15_SRC) --no-backup-if-mismatch < $$patch; done
 	@touch $(sort $(RTL_ucu_slice_15) $(RTL_ucu_15)) $(R15_BENCH)
 
@@ -41,14 +39,14 @@ RTL_ucu_slice_b950_15 = $(addprefix $(GRADE15_SRC)/,$(RTL_ucu_slice))
 RTL_ucu_b950_15 = $(addprefix $(GRADE15_SRC)/,$(RTL_ucu))
 
 build/grade15/src.stamp: private STAMP_SETTINGS =
-build/grade15/src.stamp: $(sort $(RTL_ucu_slice_b950) $(RTL_ucu_b950)) $(R15_PATCHES) FORCE
+build/grade15/src.stamp: $(sort $(RTL_ucu_slice_b950) $(RTL_ucu_b950)) $(GRADE15_PATCHES) FORCE
 	$(write_stamp)
 
 $(sort $(RTL_ucu_slice_b950_15) $(RTL_ucu_b950_15)) &: build/grade15/src.stamp
 	rm -rf $(GRADE15_SRC)
 	@mkdir -p $(GRADE15_SRC)
 	cp -r $(GRADE_SRC)/rtl $(GRADE15_SRC)/
-	for patch in $(R15_PATCHES); do patch -p1 -s -d $(GRADE15_SRC) --no-backup-if-mismatch < $$patch; done
+	for patch in $(GRADE15_PATCHES); do patch -p1 -s -d $(GRADE15_SRC) --no-backup-if-mismatch < $$patch; done
 	@touch $(sort $(RTL_ucu_slice_b950_15) $(RTL_ucu_b950_15))
 
 .PHONY: r15-sources
@@ -72,7 +70,10 @@ synth_kept_ucu_b950_15 = $(synth_kept_ucu)
 
 # The grade's levels read the grade's period and the flow's additions
 GRADE_LEVELS += $(R15_GRADE_LEVELS)
-grade_flow_sdc_ucu_b950_15 := constraints/ucu_flow.sdc
+# The grade's top bounds scan_en in its flow as the shift mode does, so that
+# the tree stage's repair brings its paths to the slices within one core period
+grade_flow_first_ucu_b950_15 := constraints/ucu_b950_15_flow_first.sdc
+grade_flow_sdc_ucu_b950_15 := constraints/ucu_b950_15_flow.sdc
 $(foreach level,$(R15_GRADE_LEVELS),$(eval $(call grade_sdc,$(level))))
 
 $(foreach level,ucu_slice_15 ucu_15 $(R15_GRADE_LEVELS),$(eval $(call synth_level,$(level))))
@@ -142,3 +143,24 @@ r15-a: $(addprefix r15-,$(R15_A_LEVELS))
 r15-b: $(addprefix r15-,$(R15_B_LEVELS))
 r15-grade: $(addprefix r15-,$(R15_GRADE_LEVELS))
 r15: r15-a r15-b r15-grade
+
+# Pin comparisons: B against A, and every level against the one that it
+# replaces, on all four edges
+R15_PINS_PAIRS := ucu_slice_15:ucu_slice_b_15 ucu_15:ucu_b_15 ucu_slice_spare:ucu_slice_15:all ucu_spare:ucu_15:all \
+  ucu_slice_b_spare:ucu_slice_b_15:all ucu_b_spare:ucu_b_15:all ucu_slice_b950:ucu_slice_b950_15:all ucu_b950:ucu_b950_15:all
+
+# The spill-rate bench on this release's RTL of both kinds, and on the
+# grade's RTL before the mend, where its runs must fail
+.PHONY: spill-rate-r15 spill-rate-grade15 spill-rate-selftest
+spill-rate-r15: $(sort $(RTL_ucu_slice_15) $(RTL_ucu_15))
+	$(MAKE) --no-print-directory spill-rate-bench SPILL_RATE_RTL=$(R15_SRC) SPILL_RATE_DIR=build/spill_rate/r15
+spill-rate-grade15: $(sort $(RTL_ucu_slice_b950_15) $(RTL_ucu_b950_15))
+	$(MAKE) --no-print-directory spill-rate-bench SPILL_RATE_RTL=$(GRADE15_SRC) SPILL_RATE_DIR=build/spill_rate/grade15
+spill-rate-selftest: $(sort $(RTL_ucu_slice_b950) $(RTL_ucu_b950))
+	@mkdir -p build/spill_rate
+	@if $(MAKE) --no-print-directory spill-rate-bench SPILL_RATE_RTL=$(GRADE_SRC) SPILL_RATE_DIR=build/spill_rate/grade \
+	    > build/spill_rate/grade.log 2>&1; then \
+	  cat build/spill_rate/grade.log; echo "the spill-rate bench passed the grade's RTL with five-entry spill queues"; exit 1; fi
+	@grep -E '^(FAIL|case|[0-9]+ passed)' build/spill_rate/grade.log
+	@grep -q '^0 passed, 7 failed$$' build/spill_rate/grade.log || { echo "the spill-rate bench passed some runs on five-entry spill queues"; exit 1; }
+	@echo "the spill-rate bench failed every run on five-entry spill queues, as it must"
