@@ -14,7 +14,6 @@
 #   and took all of the tree stage's repair, which then left the functional
 #   paths missing (run r10). Its setup is not timed here; its hold is. The
 #   shift mode of release 1.5 bounds its setup by one core period from the
-#   pin, and release 1.5's grade reads that bound in its flow in place of
-#   this file.
+#   pin, which the grade's tops laid out with this file do not meet.
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]

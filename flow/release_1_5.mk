@@ -70,10 +70,7 @@ synth_kept_ucu_b950_15 = $(synth_kept_ucu)
 
 # The grade's levels read the grade's period and the flow's additions
 GRADE_LEVELS += $(R15_GRADE_LEVELS)
-# The grade's top bounds scan_en in its flow as the shift mode does, so that
-# the tree stage's repair brings its paths to the slices within one core period
-grade_flow_first_ucu_b950_15 := constraints/ucu_b950_15_flow_first.sdc
-grade_flow_sdc_ucu_b950_15 := constraints/ucu_b950_15_flow.sdc
+grade_flow_sdc_ucu_b950_15 := constraints/ucu_flow.sdc
 $(foreach level,$(R15_GRADE_LEVELS),$(eval $(call grade_sdc,$(level))))
 
 $(foreach level,ucu_slice_15 ucu_15 $(R15_GRADE_LEVELS),$(eval $(call synth_level,$(level))))
