@@ -70,7 +70,7 @@ The plan was reviewed against the requirements before any RTL was written, and a
    * - R12
      - With ``scan_en`` held at 1 the flow timed no shift path through the clock gates.
      - minor
-     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and the sign-off modes hold them.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. The functional mode holds both at 0, and the shift mode holds ``test_mode`` at 1 and, from release 1.5, leaves ``scan_en`` free (row N2).
      - Sign-off ``slack`` in mode ``shift`` at both levels, and flat shift timing (r05)
    * - R13
      - ``test_mode`` was free in ``func``, so the raw resets reached the registers in the crossing analysis.
@@ -236,7 +236,7 @@ Release 1.2 lays out and signs off release 1.1's function again at a core clock 
    * - G9
      - The flow's one view leaves the test pins free. At 1.052 ns it timed ``scan_en``'s setup across the die and the reset bypass behind ``test_mode``, paths that no mode has; they missed by up to 200 ps and took all of the tree stage's repair, which left functional paths missing.
      - serious
-     - ``constraints/ucu_flow.sdc``, read by the grade top's flow only, holds ``test_mode`` at 0 and leaves ``scan_en``'s setup untimed; its hold stays timed, and the shift mode times its setup at 10 ns.
+     - ``constraints/ucu_flow.sdc``, read by the grade tops' flow only, holds ``test_mode`` at 0 and leaves ``scan_en``'s setup untimed, and its hold stays timed. No mode timed that setup until release 1.5, whose shift mode bounds it by one core period from the pin, which the grade's top does not meet (row N3).
      - The tree stage's repair log and the path classes before and after (r10); sign-off ``slack`` in both modes on ``ucu_b950``
    * - G10
      - At 1.052 ns the tree stage's repair took ``res_ready``'s port buffer out to gain its delay, which left the port on logic; the grade top's first whole sign-off failed its electrical port-buffer item.
@@ -368,3 +368,38 @@ Release 1.4 puts two changes of function into the next stepping of both revision
      - minor
      - The bench checks ``spill_data[63]`` against ``spill_last`` in every ``clk`` cycle, reset cycles included.
      - The bench on the patched RTL and in sign-off's gate-level run on both ECO levels (r12)
+
+Release 1.5: six-entry spill queues and the shift mode
+------------------------------------------------------
+
+Release 1.5 lays out every delivered level again with a sixth entry in each bank's spill queue, and corrects the shift mode's constraints and CI's early sign-off. The rows N1 to N4 are the faults found after release 1.4, with the change and the run that covers each. Run r13 holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - One bank of a slice spilling a new key every other cycle, well below the spill-out port's rate, stopped the key port for one cycle in seven (497 cycles in 3,497), and one or two banks at one word a cycle for one in six or five. The room check counted the word that waits one cycle in its queue before the merge takes it.
+     - serious
+     - Six entries a bank (row R3). Every delivered level is laid out again.
+     - The spill-rate bench, which fails every run on five entries and passes on six, on release 1.5's RTL and the grade's (r13)
+   * - N2
+     - The shift mode held ``scan_en`` at 1 at the port, so no clock edge passed a clock gate, and every gated register was untimed in shift at every level and in the hand-off views.
+     - serious
+     - The shift mode leaves ``scan_en`` free, so every clock gate passes the clock and every gated register is timed at the test clock.
+     - Sign-off ``slack`` in shift on every release 1.5 level, and the flat check's count of timed SE pins (r13)
+   * - N3
+     - ``scan_en``'s own timing was checked in no mode, and the grade's flow removed its setup, so nothing bounded when it settles at the scan flops across the strip.
+     - serious
+     - In shift, the slices time ``scan_en`` against ``clk`` with 65% of the period. The top bounds it by one core period from the pin to every SE pin, leaving out the trees, as the core reset is bounded, since its loads lie in both clock domains and a delay on one clock would make the others crossings. Hold is timed in each domain from its own clock. The grade's top misses that bound by 0.83 ns at SS, and a layout with the bound in its flow left 421 ps of it and took functional paths 66 ps short, so the item stands open for ``ucu_b950_15`` (``signoff/pending``).
+     - Sign-off ``slack``, ``sdc``, ``constrained`` and ``exceptions`` in shift on every release 1.5 level, and the flat check's setup and hold count at every SE pin (r13)
+   * - N4
+     - CI's early sign-off covered release 1.0's levels only, and the two B runs read revision A's DEFs.
+     - minor
+     - CI runs the early checks of release 1.5's six levels, the slices on their own placed DEFs and the tops on their own netlists with their slices' views.
+     - ``make r15-early`` in CI (r13)

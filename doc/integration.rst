@@ -78,7 +78,7 @@ Resets
 Scan
 ----
 
-``scan_en`` and ``test_mode`` are 0 in functional operation. In the shift mode both are 1, with ``rst_n`` and ``hresetn`` held high (inactive). ``test_mode`` at 1 replaces each synchronized reset with its pin. Chains 0 to 7 shift on ``clk`` through the slices, chain 8 on ``clk`` through the top and chain 9 on ``hclk``. ASAP7's scan flop has only an inverted output, so each stage inverts the bit it passes on. The chain lengths and the parity of each chain are written by the scan stitching step of the layout flow.
+``scan_en`` and ``test_mode`` are 0 in functional operation. In the shift mode ``test_mode`` is 1, with ``rst_n`` and ``hresetn`` held high (inactive), and ``scan_en`` is free, so that its paths and every gated register are timed. At the top, ``scan_en`` must settle at every SE pin within one core period of its pin, trees left out, and its hold is timed against each clock. ``test_mode`` at 1 replaces each synchronized reset with its pin. Chains 0 to 7 shift on ``clk`` through the slices, chain 8 on ``clk`` through the top and chain 9 on ``hclk``. ASAP7's scan flop has only an inverted output, so each stage inverts the bit it passes on. The chain lengths and the parity of each chain are written by the scan stitching step of the layout flow.
 
 Power
 -----
@@ -327,3 +327,29 @@ The change uses six spare cells in each revision, the same instances in both (``
      - 9 cells: both NANDs, AOI, OAI, XOR, ``buf``, the flop and both ties
 
 The other 30 groups of each top are complete and free, inputs tied, outputs open and marked do-not-touch as in release 1.3, and every logic cell of each top still lies within 40 um of one (worst 38.76 um in A, 38.05 um in B). The used cells are not marked, so a later change may rewire them. ``build/flow/LEVEL/reports/spares_final.txt`` lists every group with its state, and ``reports/spare_marks.txt`` the marks.
+
+Release 1.5: six-entry spill queues
+-----------------------------------
+
+Release 1.5 replaces the delivered levels with new layouts in the same footprints (the plan, section "Release 1.5"): ``ucu_15`` with slice ``ucu_slice_15`` on revision A and ``ucu_b_15`` with slice ``ucu_slice_b_15`` on revision B, with release 1.4's function, and ``ucu_b950_15`` with slice ``ucu_slice_b950_15`` for the 950 MHz grade, with release 1.1's function. ``make handoff-a_15``, ``make handoff-b_15`` and ``make handoff-b950_15`` build the views in ``build/handoff/a_15/``, ``build/handoff/b_15/`` and ``build/handoff/b950_15/``, with the same files as the other releases (Views, above).
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.2 and 1.4
+     - Release 1.5
+   * - Function
+     - Each bank's spill queue has five entries, and a slice's key port can stop for a cycle while one or two of its banks spill at or below the spill-out port's rate
+     - Six entries; the key ports stay ready while the unit makes at most n spill words and end markers in any n consecutive cycles (doc/interface.rst, Throughput). Registers, ports, ID and the end marker are those of the release replaced
+   * - Outline, pins, ports, LEF
+     - -
+     - The footprint of the level replaced: sign-off ``frozen`` holds each level's pins, outline and ports to it, and ``make check-pins`` compares all four edges
+   * - Netlist, clock tree, scan chains, spares, masks
+     - -
+     - New at every level, so the chip's tree balances to release 1.5's timing views and every mask is new. The scan chains keep their ports and their domains, and their lengths are in ``build/flow/LEVEL/reports/scan_chains.txt``
+   * - Shift mode constraints
+     - ``scan_en`` held at 1 at the port
+     - ``scan_en`` free, so every gated register is timed in shift; at the top its setup is bounded by one core period from the pin to every SE pin, leaving out the trees, and its hold is timed in each clock domain (``constraints/ucu_shift_scan_en.sdc``, last in the hand-off's ``ucu_shift.sdc``)

@@ -159,7 +159,7 @@ The ``clk`` pin is at the centre of the north edge. A balanced trunk of at most 
 Scan
 ~~~~
 
-Scan is full scan on ``SDFHx*`` flops, with chains kept inside one clock domain and inside one slice or the top and balanced in length. Each slice has two chains and the top two more, one in each domain. ``scan_en`` drives every clock gate's test enable, and ``test_mode`` replaces each synchronized reset with its pin. In ``func`` both are 0 by case analysis, and in ``shift`` both are 1 with both resets inactive. The layout flow's own constraints leave them free, so shift paths through the clock gates are timed and repaired. A chain never ends on a synchronizer's first stage.
+Scan is full scan on ``SDFHx*`` flops, with chains kept inside one clock domain and inside one slice or the top and balanced in length. Each slice has two chains and the top two more, one in each domain. ``scan_en`` drives every clock gate's test enable, and ``test_mode`` replaces each synchronized reset with its pin. In ``func`` both are 0 by case analysis. In ``shift`` ``test_mode`` is 1 with both resets inactive, and ``scan_en`` is free, so every clock gate passes the clock and every gated register is timed at the test clock. The slice times ``scan_en`` on ``clk`` with 65% of the period. At the top its loads lie in both clock domains, and a delay on one clock would make its loads in the other crossings, so its setup is bounded by one core period from the pin to every SE pin, leaving out the trees, as the core reset's is, and its hold is timed in each domain from that domain's clock (``constraints/ucu_shift_scan_en.sdc``). The layout flow's own constraints leave both pins free, so shift paths through the clock gates are timed and repaired. A chain never ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -328,7 +328,7 @@ Where the time came from (run r10):
 
 - The slice needed no change. Synthesized at 1.052 ns it placed at +34.8 ps, its worst path from the run heads to compaction's pass count, and its T1 loop at +103.2 ps. The new synthesis and repair took its LVT and SLVT share at placement from 6.6% and 5.3% to 8.1% and 7.1%, and its utilization rose by less than one point (see r10).
 - At the top, the first placement and global route met every path class in the functional mode but two: ``hresetn`` into the core's reset synchronizer (-63.5 ps), which the plan had foreseen, and the scan ports before the scan-port stage. The first got the planned ``hclk`` flop at the east edge as an RTL patch (``eco/grade950_rtl.patch``).
-- The flow's one view, with the test pins free, timed ``scan_en``'s setup at the core period and the reset bypass behind ``test_mode``. Those paths exist in no mode, missed by up to 200 ps, and took all of the tree stage's repair. A file of the flow's own (``constraints/ucu_flow.sdc``) holds ``test_mode`` at 0 and leaves ``scan_en``'s setup to the shift mode. The top then came out of global route at +35.2 ps in the flow.
+- The flow's one view, with the test pins free, timed ``scan_en``'s setup at the core period and the reset bypass behind ``test_mode``. Those paths exist in no mode, missed by up to 200 ps, and took all of the tree stage's repair. A file of the flow's own (``constraints/ucu_flow.sdc``) holds ``test_mode`` at 0 and leaves ``scan_en``'s setup untimed. No mode timed that setup until release 1.5's shift mode bounded it by one core period from the pin. Release 1.5's grade top, laid out with this file, misses that bound by 0.83 ns at SS on the paths to slice 0. A layout with the bound in its flow left 421 ps of it and took functional paths 66 ps short, so the grade's top keeps this file and the bound stands open for it (run r13). The top then came out of global route at +35.2 ps in the flow.
 - The top's first whole sign-off then failed two items. The tree stage's repair had taken ``res_ready``'s port buffer out to gain its delay; the grade top's settings now keep every port buffer through repair (``keep_port_buffers``), which costs ``res_ready`` its buffer's delay and leaves it the top's closest path. The crossing entry for ``hresetn`` straight into the synchronizer matched nothing once the patch was in, and only the release 1.0 and 1.1 tops keep it.
 
 Release 1.3: tapeout databases
@@ -404,3 +404,10 @@ Masks and sign-off
 The marker's net runs from the centre channel to its pin on M7, so the change redraws M1 to M7 and the vias between. The mask list of the stepping comes from a layer-by-layer comparison of release 1.3's and release 1.4's GDS (``checks/mask_list.py``), which also lists the 10 um windows that each changed layer touches and fails on any change below M1 or to a cell. Sign-off's ``frozen`` table of each ECO level holds release 1.3's final layout to its base layers, pins, outline and ports, and holds M8, V7, M9 and V8 unchanged. The goals are no cell added, moved or resized, one cell removed (the port's tie cell, which stays in place but drives nothing, so the netlist no longer holds it) and the nets rerouted. ``equiv`` proves each final netlist equal to the patched RTL's synthesis, and ``ucu_b_eco2_logic`` holds B's netlist to A's. The spare report, given the change list as made and the marks, accounts for every spare as free or used as listed, checks the marks and gives the reach of the groups that are still complete.
 
 The DRC deck judges a draw of 10 um windows, and seeds 1 to 7 on the new GDS draw about the windows that they drew on release 1.3's. The tops are therefore drawn from seed 8 on, until three quarters of each top's windows are judged (599 of 798 in A, 556 of 741 in B) or three draws in a row each add fewer than 10 windows, and every window that a changed shape touches must be judged on the new GDS. A window whose shapes, and those of the windows around it, are the same in both GDS files keeps release 1.3's result.
+
+Release 1.5: six-entry spill queues
+-----------------------------------
+
+Release 1.5 gives each bank's spill queue a sixth entry (section "Router, hold and spill room"), so that a slice's key port stays ready while its banks spill at the spill-out port's rate. The change adds flops to every slice, so every delivered level is laid out again: ``ucu_slice_15`` and ``ucu_15`` on revision A and ``ucu_slice_b_15`` and ``ucu_b_15`` on revision B, with release 1.4's function, and ``ucu_slice_b950_15`` and ``ucu_b950_15``, the 950 MHz grade, with release 1.1's function. The RTL change is ``eco/spill_room_rtl.patch``, applied on top of release 1.4's patches for A and B and on top of the grade's patch for the grade. The targets are those of the releases replaced: release 1.3's for A and B and release 1.2's for the grade.
+
+Each level is built with the flow and settings of the level that it replaces: release 1.3's tapeout flow with spare groups and decap fill for A and B, B taking A's netlist, chains and spare names, and release 1.2's flow for the grade. The larger cell area would raise a slice's height by two steps of the outline grid at its starting utilization, and the top's die with it, so each slice keeps the outline of the slice that it replaces (``slice_die_height``). The slices then start at 50.9% (A) and 57.3% (B and the grade) in place of 50% and 56.3%. Each level keeps the footprint of the level that it replaces, which sign-off's ``frozen`` pins, outline and ports check, and the pin comparison checks on all four edges. Release 1.4's metal-only ECO is no longer built by the tree, since release 1.5's tops carry its function in their netlists. It is built and signed off at commit ``03efb23``.

@@ -112,7 +112,7 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 - Release 1.4: both ECO levels ran every sign-off check with `--record` on the development build; B's first whole run failed `size`, `equiv` and `gatesim` only for want of its reference synthesis, which `make eco2` now builds, and those checks passed when run again (r12). DRC: every changed window (11 in A, 15 in B) was judged on release 1.4's GDS, by the whole runs and seeds 8 to 17. 561 of 798 windows of `ucu_eco2` and 505 of 741 of `ucu_b_eco2` are judged, some of them resting on release 1.3's draws where neither a window nor its neighbours changed. The three-quarter target was not met, and the last draws still added 9 to 15 windows each. The router moved neighbour nets to make way for the marker's wire (1 in A, 61 in B, three clock leaf nets among them); their layers are among the stepping's masks anyway, and timing, insertion and skew came out as release 1.3's. The register file's short ECO nets reach M5 to M7 in places; three attempts to hold them below M5 did not. Releases 1.0 to 1.3 were not signed off again, apart from release 1.3's slices in the release run; their layouts build byte for byte.
 - Release 1.3: all four levels ran every sign-off check with `--record` on the development build, and again with `--release` from a clean checkout, on the same files byte for byte (r11). B's netlists are held to A's by the second configurations' `frozen` checks. The spare report runs on every final DEF, and its self-test fails on a layout with every other group taken out. Decap cells are in no project check's timing or power, since the kit gives them no Liberty view; sign-off's `routing`, `drc` and `lvs` pass with them in place. DRC draws (seeds 2 to 8 on the slices, seeds 2 to 7 on the tops) passed; still unjudged: 45 of 140 windows of `ucu_slice_spare`, 34 of 126 of `ucu_slice_b_spare`, 399 of 798 of `ucu_spare` and 385 of 741 of `ucu_b_spare`; the tops' last seeds still added 15 to 35 windows each. No metal-only ECO with the spares was tried; that is the next release's work. Mutant survivors are as in release 1.1: 3, 11, 99 and 102 at the slices and 11, 19 and 92 at the tops, with 22 as well at the release bars.
 - Release 1.2: both grade levels ran every sign-off check with `--record` (r10). The top's first whole run failed two items (fixed) and its second was spoilt by a rebuild of the grade's sources while it ran; the third passed. A fresh clone built every level byte for byte and passed both levels with `--release` (r10). The grade's DRC was judged only by the whole runs' draws: 90 of 126 windows of `ucu_slice_b950` and 592 of 741 of `ucu_b950` are unjudged. The mean clock arrival at TT was not computed. Releases 1.0 and 1.1 were not signed off again; their configurations changed only by splitting included files, and their layouts build byte for byte.
-- Release 1.2's flow reads `constraints/ucu_flow.sdc` at the top only, which holds `test_mode` at 0 and leaves `scan_en`'s setup untimed in the flow; no sign-off mode or hand-off view reads it, and the shift mode times `scan_en` at 10 ns.
+- Release 1.2's flow reads `constraints/ucu_flow.sdc` at the top only, which holds `test_mode` at 0 and leaves `scan_en`'s setup untimed in the flow; no sign-off mode or hand-off view reads it. Until release 1.5 the shift mode held `scan_en` at 1, so no mode timed it. Release 1.5's shift mode bounds it by one core period from the pin. Release 1.5's grade top, laid out with this file, misses that bound by 0.83 ns at SS, and a layout with the bound in its flow left 421 ps of it and took functional paths 66 ps short, so the bound stands open for the grade's top (signoff/pending). Release 1.2's grade top was not timed against it.
 - Every sign-off check ran in full on all four levels of release 1.0, in the development runs with `--record` (r07, r08) and again with `--release` from a clean checkout (r08), and on both ECO levels of release 1.1 with `--record` (r09). All six levels ran again with `--release` from a clean checkout of release 1.1 (r09).
 - The DRC deck judges about a fifth of a die's 10 um windows in one draw, favouring those with more wires. Further draws (`make drc-seeds`) passed on every level they ran on, and `make report-drc` counts the windows that all draws covered together. Still unjudged: 53 of 140 windows of `ucu_slice` and 36 of 126 of `ucu_slice_b` (whole run and seeds 2 to 6, r09), 480 of 798 of `ucu_eco1` and 447 of 741 of `ucu_b_eco1` (whole run and seeds 2 to 4, r09), and 570 of 798 of `ucu` and 528 of 741 of `ucu_b` (r08). A slice draw takes 12 to 20 minutes and a top draw 36 to 72 minutes, with 8 to 4 threads beside other runs. Each new seed adds fewer new windows (7 or 8 for a slice and about 40 for a top by the last seeds), so the rest were not drawn.
 - Release 1.0's testbench reaches a count of 2^31 - 1 by preloading one table entry through the register file's model, in an extra bench (`[[extra_bench]]`), since the main bench has its twelve runs and may not reach into the design. The extra bench counts for coverage and mutants but not at a release; release 1.1's marker runs stand there too.
@@ -127,22 +127,22 @@ The required tools are the sign-off command `signoff`, which is the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL and on the grade's RTL at 1.052 ns, release 1.4's on its patched RTL, the slice's flow with its equivalence proof, early sign-off of every level, the floorplan check, and release 1.3's slice database to its spare report with the report's self-test |
-| `make signoff RELEASE=1.4` | Signs off one release: rebuilds its levels to GDS, runs the sign-off command on each, then `make checks` on its revisions; `RELEASE=1.0` (four levels), `1.1` (release 1.0's slices again, both ECO tops and B's 1.1 frozen check against A's), `1.2` (the 950 MHz grade, then `make check-releases`), `1.3` (the four tapeout databases, B's frozen checks against A's at both levels, the pin comparisons, then `make check-releases`), `1.4` (release 1.3's slices again, both metal-only ECO tops, B's frozen check against A's, the pin comparisons, the mask list, then `make check-releases`) or `all`; the default is 1.4. `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars |
-| `make checks` | The project's own checks on the final layouts of every revision and release (`REV=a`, `b`, `a_eco1`, `b_eco1`, `b950`, `a_spare`, `b_spare`, `a_eco2` or `b_eco2` for one): flat timing with insertion and skew and the slack at the end marker's ports and the read data register's bits 0 and 1, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparisons (B against A, the grade against B, each release against the footprint it keeps) |
+| `make ci` | The test command: the testbench, its coverage and its mutants on the RTL, release 1.1's testbench on its patched RTL and on the grade's RTL at 1.052 ns, release 1.4's on its patched RTL, release 1.0's slice and top placed with the slice's equivalence proof and the floorplan check of both with its self-test, early sign-off of release 1.5's six levels (`make r15-early`, or `make LEVEL-early` for one) with the slices on their own placed DEFs and the tops on their own netlists and their slices' views, each of which must end SIGNOFF PARTIAL, and release 1.5's A slice database to its spare report with the report's self-test |
+| `make signoff RELEASE=1.5` | Signs off one release: rebuilds its levels to GDS, runs the sign-off command on each, then `make checks` on its revisions; `RELEASE=1.0` (four levels), `1.1` (release 1.0's slices again, both ECO tops and B's 1.1 frozen check against A's), `1.2` (the 950 MHz grade, then `make check-releases`), `1.3` (the four tapeout databases, B's frozen checks against A's at both levels, the pin comparisons, then `make check-releases`), `1.5` (the six levels of release 1.5, B's frozen checks against A's at both levels, the pin comparisons, then `make check-releases`) or `all`; the default is 1.5. Release 1.4's metal-only ECO is built and signed off at commit `03efb23` (`make signoff RELEASE=1.4` there). `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars |
+| `make checks` | The project's own checks on the final layouts of every revision and release (`REV=a`, `b`, `a_eco1`, `b_eco1`, `b950`, `a_spare`, `b_spare`, `a_15`, `b_15` or `b950_15` for one): flat timing in both modes with insertion and skew, the count of SE pins at which `scan_en`'s setup and hold are timed in shift, and the slack at the end marker's ports and the read data register's bits 0 and 1, Vt mix, floorplan and channels, scan flush, four-state reset; then the pin comparisons (B against A, the grade against B, each release against the footprint it keeps) |
 | `make check-releases` | Rebuilds releases 1.0 to 1.3 and compares their final DEF, GDS and netlist with the checksums of the release runs of releases 1.1, 1.2 and 1.3 (`runs/releases_1_0_1_1.sha256`, `runs/release_1_2.sha256`, `runs/release_1_3.sha256`); `make check-releases-selftest` alters one checksum in each and must see it fail |
 | `make spare`, `make spare-a`, `make spare-b`, `make ucu_spare-equiv` (and `ucu_slice_spare`, `ucu_slice_b_spare`, `ucu_b_spare`), `make spare-report-selftest` | Release 1.3's four levels to GDS with the slices' views and each final spare report (`build/flow/LEVEL/reports/spares_final.txt`), the proof of each final netlist against the patched RTL, and the spare report's self-test, which takes every other group out of the slice's final DEF and must see the report fail |
-| `make eco2`, `make ucu_eco2-equiv`, `make ucu_b_eco2-equiv`, `make eco2-start-selftest`, `make spare-eco-report-selftest` | Release 1.4's metal-only ECO on both tapeout tops to GDS, with the nets that it rerouted (`reports/eco2_wires.txt`) and the spare report against the change list as made, the proof of each final netlist against the patched RTL, the edit stage's refusal of two altered starts, and the spare report's ECO self-test |
-| `make mask-list`, `make mask-list-selftest`, `make report-drc-eco` | The stepping's mask list (each ECO top's GDS against release 1.3's, layer by layer, failing on any change below M1 or to a cell) and its self-test, and the DRC coverage of the changed windows on release 1.4's GDS |
+| `make r15`, `make r15-a`, `make r15-b`, `make r15-grade`, `make ucu_15-equiv` (and `ucu_slice_15`, `ucu_slice_b_15`, `ucu_b_15`, `ucu_slice_b950_15`, `ucu_b950_15`) | Release 1.5's six levels to GDS with the slices' views and the spare reports of A and B, and the proof of each final netlist against its patched RTL |
+| `make spill-rate-r15`, `make spill-rate-grade15`, `make spill-rate-selftest` | The spill-rate bench on release 1.5's RTL and on the grade's, each run failing on any cycle with `key{s}_ready` at 0, and on the grade's RTL with five-entry queues, where every run must fail |
 | `make grade`, `make ucu_slice_b950-equiv`, `make ucu_b950-equiv` | Release 1.2's two levels to GDS, with the slice's views, and the proof of each final netlist against the grade's RTL |
 | `make path-classes CLASS_LEVEL=ucu_b950 CLASS_STAGE=3_2_detail_place CLASS_MODE=func` | The worst setup path of each class that the grade's plan names, at one stage |
 | `make slice-final`, `make top-final`, `make slice-b-final`, `make top-b-final` | Synthesis and layout of one level to its final database and GDS |
-| `make handoff` | The hand-off views of both revisions and all five releases (doc/integration.rst, Views; `make handoff-b950` for the grade, `make handoff-a_spare` and `make handoff-b_spare` for release 1.3, `make handoff-a_eco2` and `make handoff-b_eco2` for release 1.4) |
+| `make handoff` | The hand-off views of both revisions and every release that the tree builds (doc/integration.rst, Views; `make handoff-b950` for the grade, `make handoff-a_spare` and `make handoff-b_spare` for release 1.3, `make handoff-a_15`, `make handoff-b_15` and `make handoff-b950_15` for release 1.5) |
 | `make eco1`, `make ucu_eco1-equiv`, `make ucu_b_eco1-equiv` | Release 1.1's ECO on both routed tops, and the proof of each against the patched RTL |
 | `make drc-seeds`, `make report-drc` | Further DRC draws on every final GDS, and the windows that all draws covered |
 | `make report-cells` | Placed cells of each level by class |
 | `make sim` | Every testbench run in the simulator |
-| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`, `ucu_slice_b950`, `ucu_b950`, `ucu_slice_spare`, `ucu_spare`, `ucu_slice_b_spare`, `ucu_b_spare`, `ucu_eco2`, `ucu_b_eco2`; `ucu_slice_b_spare_logic`, `ucu_b_spare_logic` and `ucu_b_eco2_logic` with `--only frozen`) |
+| `signoff run signoff/ucu_slice.toml` | Sign-off of one level (`ucu_slice`, `ucu`, `ucu_slice_b`, `ucu_b`, `ucu_eco1`, `ucu_b_eco1`, `ucu_slice_b950`, `ucu_b950`, `ucu_slice_spare`, `ucu_spare`, `ucu_slice_b_spare`, `ucu_b_spare`, `ucu_slice_15`, `ucu_15`, `ucu_slice_b_15`, `ucu_b_15`, `ucu_slice_b950_15`, `ucu_b950_15`; `ucu_slice_b_spare_logic`, `ucu_b_spare_logic`, `ucu_slice_b_15_logic` and `ucu_b_15_logic` with `--only frozen`) |
 
 The tools behind each step, with their versions, are listed in `tools/README.rst`.
 
