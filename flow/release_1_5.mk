@@ -161,3 +161,8 @@ spill-rate-selftest: $(sort $(RTL_ucu_slice_b950) $(RTL_ucu_b950))
 	@grep -E '^(FAIL|case|[0-9]+ passed)' build/spill_rate/grade.log
 	@grep -q '^0 passed, 7 failed$$' build/spill_rate/grade.log || { echo "the spill-rate bench passed some runs on five-entry spill queues"; exit 1; }
 	@echo "the spill-rate bench failed every run on five-entry spill queues, as it must"
+
+# The README's picture: release 1.5's routed top on revision A, at most 1,600
+# pixels wide
+runs/img/ucu_15_route_small.png: runs/img/ucu_15_route.png
+	convert $< -resize '1600x>' $@
