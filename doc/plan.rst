@@ -410,4 +410,4 @@ Release 1.5: six-entry spill queues
 
 Release 1.5 gives each bank's spill queue a sixth entry (section "Router, hold and spill room"), so that a slice's key port stays ready while its banks spill at the spill-out port's rate. The change adds flops to every slice, so every delivered level is laid out again: ``ucu_slice_15`` and ``ucu_15`` on revision A and ``ucu_slice_b_15`` and ``ucu_b_15`` on revision B, with release 1.4's function, and ``ucu_slice_b950_15`` and ``ucu_b950_15``, the 950 MHz grade, with release 1.1's function. The RTL change is ``eco/spill_room_rtl.patch``, applied on top of release 1.4's patches for A and B and on top of the grade's patch for the grade. The targets are those of the releases replaced: release 1.3's for A and B and release 1.2's for the grade.
 
-Each level is built with the flow and settings of the level that it replaces: release 1.3's tapeout flow with spare groups and decap fill for A and B, B taking A's netlist, chains and spare names, and release 1.2's flow for the grade. The larger cell area would raise a slice's height by two steps of the outline grid at its starting utilization, and the top's die with it, so each slice keeps the outline of the slice that it replaces (``slice_die_height``). The slices then start at 50.9% (A) and 57.3% (B and the grade) in place of 50% and 56.3%. Each level keeps the footprint of the level that it replaces, which sign-off's ``frozen`` pins, outline and ports check, and the pin comparison checks on all four edges. Release 1.4's metal-only ECO is no longer built by the tree, since release 1.5's tops carry its function in their netlists. It is built and signed off at commit ``03efb23``.
+Each level is built with the flow and settings of the level that it replaces: release 1.3's tapeout flow with spare groups and decap fill for A and B, B taking A's netlist, chains and spare names, and release 1.2's flow for the grade. The larger cell area would raise a slice's height by two steps of the outline grid at its starting utilization, and the top's die with it, so each slice keeps the outline of the slice that it replaces (``slice_die_height``). The slices then start at 50.9% (A) and 57.3% (B and the grade) in place of 50% and 56.3%. B's top has no scan-port stage: its repair met the scan ports' paths to slice 0 (+49.8 to +106.9 ps in the flow), and the stage, which lays one chain of equal buffers 55 um apart, took ``scan_in[0]`` to -5.8 ps at sign-off and left the slew at slice 0's ``scan_out[1]`` pin at 0.38 ns against 0.32. Each level keeps the footprint of the level that it replaces, which sign-off's ``frozen`` pins, outline and ports check, and the pin comparison checks on all four edges. Release 1.4's metal-only ECO is no longer built by the tree, since release 1.5's tops carry its function in their netlists. It is built and signed off at commit ``03efb23``.

@@ -286,7 +286,67 @@ Every run that decided something, at the slow corner (SS) unless noted. Slack is
      - 0 judged
      - 38,278
      - 4,777
+   * - r13
+     - ``ucu_slice_15``
+     - sign-off, PASS
+     - +102.7
+     - 0
+     - +9.0
+     - -
+     - 0 judged
+     - 27,193
+     - 4,473
+   * - r13
+     - ``ucu_15``
+     - sign-off, PASS
+     - +83.7
+     - 0
+     - +10.6
+     - -
+     - 0 judged
+     - 36,017
+     - 4,577
+   * - r13
+     - ``ucu_slice_b_15``
+     - sign-off, PASS
+     - +41.4
+     - 0
+     - +9.1
+     - -
+     - 0 judged
+     - 27,219
+     - 4,521
+   * - r13
+     - ``ucu_b_15``
+     - sign-off, PASS
+     - +67.5
+     - 0
+     - +10.6
+     - -
+     - 0 judged
+     - 38,349
+     - 4,753
+   * - r13
+     - ``ucu_slice_b950_15``
+     - sign-off, PASS
+     - +46.7
+     - 0
+     - +8.4
+     - -
+     - 0 judged
+     - 27,244
+     - 4,478
+   * - r13
+     - ``ucu_b950_15``
+     - sign-off, OPEN (shift)
+     - +48.9
+     - 0
+     - +9.9
+     - -
+     - 0 judged
+     - 36,701
+     - 4,557
 
-Run r10 is release 1.2, the 950 MHz grade, at a core period of 1.052 ns; every other run is at 1.176 ns. Run r11 is release 1.3, the tapeout databases with spare cells and decap fill; its cell counts leave the fill out. Run r12 is release 1.4, a metal-only ECO on r11's tops, whose cells it keeps. Run r09 also records the clean-checkout ``--release`` run of all six levels at commit ``78b48bb``, which rebuilt every level byte for byte and gave the figures above on each.
+Run r10 is release 1.2, the 950 MHz grade, at a core period of 1.052 ns; every other run is at 1.176 ns. Run r11 is release 1.3, the tapeout databases with spare cells and decap fill; its cell counts leave the fill out. Run r12 is release 1.4, a metal-only ECO on r11's tops, whose cells it keeps. Run r13 is release 1.5, every delivered level laid out again with six-entry spill queues; its cell counts are the sign-off command's placed cells, its slack the functional mode's, and the grade's top is open on ``scan_en``'s shift bound alone. Run r09 also records the clean-checkout ``--release`` run of all six levels at commit ``78b48bb``, which rebuilt every level byte for byte and gave the figures above on each.
 
-Sign-off slack (r04 to r12) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.
+Sign-off slack (r04 to r13) is the sign-off command's, on its own extraction, in every mode and corner. Flow slack (r03) is the flow's, with ``scan_en`` and ``test_mode`` free, which times paths that the sign-off modes hold off.

@@ -13,6 +13,20 @@ ucu,setup_slack_ns,0.046705
 ucu,synth_cells,15965
 ucu,timed_endpoints,24611
 ucu,wire_length_um,284118
+ucu_15,bench_vectors_per_cycle,1
+ucu_15,cell_area_um2,4577.22
+ucu_15,core_area_um2,76151.7
+ucu_15,die_area_um2,77158.4
+ucu_15,excepted_endpoints,16626
+ucu_15,exceptions,12
+ucu_15,hold_slack_ns,0.01063
+ucu_15,max_delays_ns,1.176
+ucu_15,period_ns,1.176
+ucu_15,power_mw,310.985
+ucu_15,setup_slack_ns,0.083661
+ucu_15,synth_cells,16232
+ucu_15,timed_endpoints,30349
+ucu_15,wire_length_um,285480
 ucu_b,bench_vectors_per_cycle,1
 ucu_b,cell_area_um2,4522.83
 ucu_b,core_area_um2,70646.7
@@ -41,6 +55,34 @@ ucu_b950,setup_slack_ns,0.028725
 ucu_b950,synth_cells,16785
 ucu_b950,timed_endpoints,24871
 ucu_b950,wire_length_um,287094
+ucu_b950_15,bench_vectors_per_cycle,1
+ucu_b950_15,cell_area_um2,4556.72
+ucu_b950_15,core_area_um2,70646.7
+ucu_b950_15,die_area_um2,71632.5
+ucu_b950_15,excepted_endpoints,16631
+ucu_b950_15,exceptions,12
+ucu_b950_15,hold_slack_ns,0.009942
+ucu_b950_15,max_delays_ns,1.052
+ucu_b950_15,period_ns,1.052
+ucu_b950_15,power_mw,348.738
+ucu_b950_15,setup_slack_ns,-0.828601
+ucu_b950_15,synth_cells,16722
+ucu_b950_15,timed_endpoints,30352
+ucu_b950_15,wire_length_um,287585
+ucu_b_15,bench_vectors_per_cycle,1
+ucu_b_15,cell_area_um2,4752.73
+ucu_b_15,core_area_um2,70646.7
+ucu_b_15,die_area_um2,71632.5
+ucu_b_15,excepted_endpoints,16626
+ucu_b_15,exceptions,12
+ucu_b_15,hold_slack_ns,0.010627
+ucu_b_15,max_delays_ns,1.176
+ucu_b_15,period_ns,1.176
+ucu_b_15,power_mw,312.189
+ucu_b_15,setup_slack_ns,0.06748
+ucu_b_15,synth_cells,16232
+ucu_b_15,timed_endpoints,30349
+ucu_b_15,wire_length_um,310601
 ucu_b_eco1,bench_vectors_per_cycle,1
 ucu_b_eco1,cell_area_um2,4588.14
 ucu_b_eco1,core_area_um2,70646.7
@@ -124,6 +166,19 @@ ucu_slice,setup_slack_ns,0.060567
 ucu_slice,synth_cells,21858
 ucu_slice,timed_endpoints,28426
 ucu_slice,wire_length_um,178291
+ucu_slice_15,bench_vectors_per_cycle,1
+ucu_slice_15,cell_area_um2,4473.11
+ucu_slice_15,core_area_um2,11337.4
+ucu_slice_15,die_area_um2,11953.3
+ucu_slice_15,excepted_endpoints,0
+ucu_slice_15,exceptions,2
+ucu_slice_15,hold_slack_ns,0.009026
+ucu_slice_15,period_ns,1.176
+ucu_slice_15,power_mw,71.0032
+ucu_slice_15,setup_slack_ns,0.102657
+ucu_slice_15,synth_cells,22197
+ucu_slice_15,timed_endpoints,36657
+ucu_slice_15,wire_length_um,192972
 ucu_slice_b,bench_vectors_per_cycle,1
 ucu_slice_b,cell_area_um2,4328.95
 ucu_slice_b,core_area_um2,10077.7
@@ -150,6 +205,32 @@ ucu_slice_b950,setup_slack_ns,0.075105
 ucu_slice_b950,synth_cells,21784
 ucu_slice_b950,timed_endpoints,28426
 ucu_slice_b950,wire_length_um,190082
+ucu_slice_b950_15,bench_vectors_per_cycle,1
+ucu_slice_b950_15,cell_area_um2,4477.87
+ucu_slice_b950_15,core_area_um2,10077.7
+ucu_slice_b950_15,die_area_um2,10672.6
+ucu_slice_b950_15,excepted_endpoints,0
+ucu_slice_b950_15,exceptions,2
+ucu_slice_b950_15,hold_slack_ns,0.008394
+ucu_slice_b950_15,period_ns,1.052
+ucu_slice_b950_15,power_mw,79.6048
+ucu_slice_b950_15,setup_slack_ns,0.0467
+ucu_slice_b950_15,synth_cells,22175
+ucu_slice_b950_15,timed_endpoints,36657
+ucu_slice_b950_15,wire_length_um,199510
+ucu_slice_b_15,bench_vectors_per_cycle,1
+ucu_slice_b_15,cell_area_um2,4520.56
+ucu_slice_b_15,core_area_um2,10077.7
+ucu_slice_b_15,die_area_um2,10672.6
+ucu_slice_b_15,excepted_endpoints,0
+ucu_slice_b_15,exceptions,2
+ucu_slice_b_15,hold_slack_ns,0.009131
+ucu_slice_b_15,period_ns,1.176
+ucu_slice_b_15,power_mw,71.2021
+ucu_slice_b_15,setup_slack_ns,0.041411
+ucu_slice_b_15,synth_cells,22197
+ucu_slice_b_15,timed_endpoints,36657
+ucu_slice_b_15,wire_length_um,233919
 ucu_slice_b_spare,bench_vectors_per_cycle,1
 ucu_slice_b_spare,cell_area_um2,4369.58
 ucu_slice_b_spare,core_area_um2,10077.7

@@ -1,12 +1,28 @@
 # Pointer-UCU
 
-Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north. Release 1.2 adds a speed grade at 950 MHz on revision B's outline, with release 1.1's function and footprint. Release 1.3 gives both revisions the databases that the masks are made from: release 1.1's function and footprint, laid out again with spare cell groups for a metal-only ECO and decap cells in the fill. Release 1.4 is the next stepping of both tops: a metal-only ECO on those databases that wires six spare cells into the logic, so that the end marker carries a flag in `spill_data[63]` and ID reads 0x55430002.
+Pointer-UCU is the vector unique-and-count unit of an analytics vector processor. It counts the distinct 32-bit keys in four independent streams of eight-key vectors, one vector per slice per cycle at 850 MHz, and returns each stream's keys with their counts on a 128-bit result bus, with keys that don't fit their hashed table entry on a 64-bit spill-out port. It is built in ASAP7 as four hardened slices (`ucu_slice`), each with eight 128x64 table banks, and a top level (`ucu`) with input staging, a spill buffer of four 256x64 SRAMs, the drain arbiter and an AHB-Lite register port. The unit is delivered in two outline revisions, A and B, from one netlist: B's south edge lies 9.72 um further north. Release 1.2 adds a speed grade at 950 MHz on revision B's outline, with release 1.1's function and footprint. Release 1.3 gives both revisions the databases that the masks are made from: release 1.1's function and footprint, laid out again with spare cell groups for a metal-only ECO and decap cells in the fill. Release 1.4 is the next stepping of both tops: a metal-only ECO on those databases that wires six spare cells into the logic, so that the end marker carries a flag in `spill_data[63]` and ID reads 0x55430002. Release 1.5 gives each bank's spill queue a sixth entry, so that the key ports stay ready while the banks spill at the spill-out port's rate, and lays out both revisions and the grade again with it.
 
-![Routed unit, revision A](runs/img/ucu_route_small.png)
+![Routed unit, release 1.5 on revision A](runs/img/ucu_15_route_small.png)
 
 ## Status
 
-**Release 1.4: a metal-only ECO on both revisions' tapeout tops, signed off at every level.** Release 1.4 changes only the metal and via layers of release 1.3's tops, as `ucu_eco2` (A) and `ucu_b_eco2` (B), on release 1.3's slices (doc/plan.rst, Release 1.4). The RTL and bench changes are patches on top of release 1.1's (`eco/eco2_rtl.patch`, `eco/eco2_tb.patch`); the patched RTL's synthesis is only the reference of the equivalence check. A change list in netlist terms (`eco/eco2_changes.txt`) takes the marker register's inverted output through a spare inverter and a spare buffer of group `spare_18` to `spill_data[63]`, and moves the ID read's load term from the read data register's bit 0 to bit 1 through four spare gates of `spare_01`: 17 pin changes on 12 nets, the same spare instances in both revisions. The edit stage refuses any start but release 1.3's database (its DEF, GDS and netlist against `runs/release_1_3.sha256`, seen to refuse two altered starts), lifts the do-not-touch marks from the used spares and their ties alone and marks the free spares again; the route stage reroutes the touched nets. No cell is added, moved or resized and the fill stays (sign-off `frozen` `base_layers`: 0 changes); the router moved 1 neighbour net in A and 61 in B. The stepping's masks are M1 to M7 and V1 to V6, with no change below M1 (`make mask-list`). Both levels give SIGNOFF PASS with their figures recorded, each final netlist is proved equal to the patched RTL, the bench passes on the patched RTL and on the final netlists and fails on release 1.1's RTL, `make checks` and the pin comparisons pass, and releases 1.0 to 1.3 build byte for byte (36 files). From a clean checkout of commit `7fbd595` with an empty build folder, `make signoff RELEASE=1.4` with `--release` rebuilt every level byte for byte as the development build, gave SIGNOFF PASS on release 1.3's two slices (30 checks each) and both ECO tops (31 each, every recorded figure matched), passed B's frozen check against A, `make checks`, the pin comparisons, the mask list and `make check-releases`, and make exited 0, in 1 h 03 min (r12, Clean-checkout release run). Two earlier attempts were stopped: one lacked the ECO levels' reference synthesis in its builds, and the other ran out of disk. Every window that a changed shape touches was judged by DRC on release 1.4's GDS, and every draw passed. 561 of 798 windows of A and 505 of 741 of B are judged, against a target of three quarters (599 and 556) that the draws of this release did not reach.
+**Release 1.5: six-entry spill queues, laid out again at every delivered level.** With five entries a bank, the room check of a slice's router stopped the key port for one cycle in seven while one bank spilled every other cycle, and more often with two banks, although the spill-out port could carry every word. `eco/spill_room_rtl.patch` gives each bank's spill queue a sixth entry (doc/plan.rst, Router, hold and spill room), on top of release 1.4's patches for A and B and the grade's for the grade, and every delivered level is laid out again with the flow of the level that it replaces: `ucu_slice_15` and `ucu_15` (A) and `ucu_slice_b_15` and `ucu_b_15` (B) with release 1.3's tapeout flow and release 1.4's function, and `ucu_slice_b950_15` and `ucu_b950_15` with release 1.2's grade flow and release 1.1's function (doc/plan.rst, Release 1.5). Each slice keeps the outline of the slice that it replaces, and each level its footprint. The spill-rate bench (`tb/ucu_spill_rate_tb.sv`) counts the cycles with `key{s}_ready` at 0 in seven runs, one and two banks spilling at or below one word a cycle and the four slices together at one word a cycle; it fails all seven on five entries (497 to 1,757 stall cycles) and passes all seven on six, on both RTL copies. The interface states the spill rate under which the key ports stay ready. The shift mode now leaves `scan_en` free, so every gated register and every SE pin is timed in shift, and at the top `scan_en`'s setup is bounded by one core period from its pin (`constraints/ucu_shift_scan_en.sdc`). The hand-off views carry the corrected shift constraints and Liberty with `scan_en`'s arcs. CI early-checks the six delivered levels on their own placements or netlists. Five of the six levels give SIGNOFF PASS with their figures recorded (run r13), and B's netlists are held to A's at both levels. The grade's top gives SIGNOFF OPEN: every check passes but `scan_en`'s shift bound, which stands in `signoff/pending` (below). `make checks` passes on A and B, and on the grade but for its flat shift check, on the same cause. Every final netlist is proved equal to its RTL, CI passed on a clean clone, and releases 1.0 to 1.3 still build byte for byte. No clean-checkout release run was made for this release.
+
+| Target (release 1.5) | Limit | Revision A (`ucu_slice_15` / `ucu_15`) | Revision B (`ucu_slice_b_15` / `ucu_b_15`) | Grade (`ucu_slice_b950_15` / `ucu_b950_15`) | Run |
+|---|---|---|---|---|---|
+| Key port under spill traffic (spill-rate bench) | no cycle with `key{s}_ready` at 0 | 0 in all 7 runs (five entries: 497 to 1,757) | the same RTL | 0 in all 7 runs (five entries: the same counts) | r13 |
+| Core clock at SS, setup and hold, func | met | slice +102.7 / +9.0 ps, top +83.7 / +10.6 ps (sign-off); flat +83.7 ps SS, +7.4 ps FF | slice +41.4 / +9.1 ps, top +67.5 / +10.6 ps (sign-off); flat +37.4 ps SS, +8.5 ps FF | 1.052 ns: slice +46.7 / +8.4 ps, top +48.9 / +9.9 ps (sign-off); flat +50.6 ps SS, +7.6 ps FF | r13 |
+| Shift mode at 10 ns, every gated register and SE pin timed | met | slice +3,149.0 / +9.0 ps, top +644.0 / +10.6 ps (sign-off); flat `scan_en` at all 33,600 SE pins, +549.1 / +12.8 ps | slice +3,141.6 / +9.1 ps, top +651.1 / +10.6 ps; flat +630.7 / +17.0 ps | slice +3,176.6 / +8.4 ps; top open (`scan_en`'s bound -828.6 ps at SS, -226.1 ps at TT; hold +9.9 ps); flat -866.4 / +38.1 ps | r13 |
+| Insertion delay and skew, clk | 600 ps, 100 ps | 573.5 ps, 84.8 ps (flat, SS) | 511.1 ps, 79.3 ps | 504.2 ps, 87.0 ps | r13 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.20% VDD / 0.30% VSS, top 1.47% / 1.60% | slice 0.31%, top 1.72% / 1.92% | slice 0.37%, top 1.93% / 2.15% | r13 |
+| Power at the workload | - | slice 71.0 mW, top 311.0 mW | slice 71.2 mW, top 312.2 mW | slice 79.6 mW, top 348.7 mW | r13 |
+| SLVT share of cells | at most 32% | 5.6% of the unit | 3.3% | 6.8% | r13 |
+| Slice utilization, floorplan and final | at most 62% (A), 68% (B) | 50.9%, 59.8% | 57.3%, 67.7% | 57.3%, 67.2% | r13 |
+| Footprint | the level replaced | sign-off `frozen` pins, outline, ports: 0 changes at both levels; pins identical on all four edges | the same; B's netlists held to A's (`_logic`) | the same, against release 1.2's grade | r13 |
+| Mutants (all, control) | 85%, 70% | slice 93.3%, 95.0%; top 93.3%, 95.0% | the same RTL | slice 93.3%, 95.0%; top 93.3%, 95.0% | r13 |
+| Placed cells (sign-off) | - | 144,789 (4 x 27,193 + 36,017) | 147,225 (4 x 27,219 + 38,349) | 145,677 (4 x 27,244 + 36,701) | r13 |
+
+**Release 1.4: a metal-only ECO on both revisions' tapeout tops, signed off at every level.** Release 1.5 replaces it, and the tree builds it at commit `03efb23` (`make eco2`, `make signoff RELEASE=1.4` there). Release 1.4 changes only the metal and via layers of release 1.3's tops, as `ucu_eco2` (A) and `ucu_b_eco2` (B), on release 1.3's slices (doc/plan.rst, Release 1.4). The RTL and bench changes are patches on top of release 1.1's (`eco/eco2_rtl.patch`, `eco/eco2_tb.patch`); the patched RTL's synthesis is only the reference of the equivalence check. A change list in netlist terms (`eco/eco2_changes.txt`) takes the marker register's inverted output through a spare inverter and a spare buffer of group `spare_18` to `spill_data[63]`, and moves the ID read's load term from the read data register's bit 0 to bit 1 through four spare gates of `spare_01`: 17 pin changes on 12 nets, the same spare instances in both revisions. The edit stage refuses any start but release 1.3's database (its DEF, GDS and netlist against `runs/release_1_3.sha256`, seen to refuse two altered starts), lifts the do-not-touch marks from the used spares and their ties alone and marks the free spares again; the route stage reroutes the touched nets. No cell is added, moved or resized and the fill stays (sign-off `frozen` `base_layers`: 0 changes); the router moved 1 neighbour net in A and 61 in B. The stepping's masks are M1 to M7 and V1 to V6, with no change below M1 (`make mask-list`). Both levels give SIGNOFF PASS with their figures recorded, each final netlist is proved equal to the patched RTL, the bench passes on the patched RTL and on the final netlists and fails on release 1.1's RTL, `make checks` and the pin comparisons pass, and releases 1.0 to 1.3 build byte for byte (36 files). From a clean checkout of commit `7fbd595` with an empty build folder, `make signoff RELEASE=1.4` with `--release` rebuilt every level byte for byte as the development build, gave SIGNOFF PASS on release 1.3's two slices (30 checks each) and both ECO tops (31 each, every recorded figure matched), passed B's frozen check against A, `make checks`, the pin comparisons, the mask list and `make check-releases`, and make exited 0, in 1 h 03 min (r12, Clean-checkout release run). Two earlier attempts were stopped: one lacked the ECO levels' reference synthesis in its builds, and the other ran out of disk. Every window that a changed shape touches was judged by DRC on release 1.4's GDS, and every draw passed. 561 of 798 windows of A and 505 of 741 of B are judged, against a target of three quarters (599 and 556) that the draws of this release did not reach.
 
 | Target (release 1.4) | Limit | Revision A (`ucu_eco2`) | Revision B (`ucu_b_eco2`) | Run |
 |---|---|---|---|---|
@@ -74,7 +90,7 @@ Pointer-UCU is the vector unique-and-count unit of an analytics vector processor
 | Pins on the kept edges | unchanged in B | - | identical to A's 1.1 (`make check-pins`) | r09 |
 | Placed cells | - | 151,249 (4 x 27,891 + 39,685) | 153,818 (4 x 27,942 + 42,050) | r09 |
 
-Nothing is open in `signoff/pending`. What the checks leave out is listed under "What was and wasn't checked" below.
+One item is open in `signoff/pending`: `scan_en`'s shift bound on the grade's top of release 1.5 (above). What the checks leave out is listed under "What was and wasn't checked" below.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
@@ -109,6 +125,7 @@ The unit has 150,741 placed cells against the planned 113,000. The excess is the
 
 ## What was and wasn't checked
 
+- Release 1.5: every level ran every sign-off check with `--record` on the development build, one whole run at a time, and B's netlists were held to A's by `--only frozen` (r13). No clean-checkout release run was made for this release. After the last change to the constraints that the flow reads, `make` rebuilt every top with final DEFs equal to those signed off, and `make check-releases` passed all 36 files of releases 1.0 to 1.3. DRC covers the whole runs' draws only. The grade's top misses `scan_en`'s shift bound (`signoff/pending`), so its flat shift check fails as well. The spill-rate bench's statement is a sufficient condition: runs with two words in one cycle also keep the ports ready, and stalls during a drain are not counted.
 - Release 1.4: both ECO levels ran every sign-off check with `--record` on the development build; B's first whole run failed `size`, `equiv` and `gatesim` only for want of its reference synthesis, which `make eco2` now builds, and those checks passed when run again (r12). DRC: every changed window (11 in A, 15 in B) was judged on release 1.4's GDS, by the whole runs and seeds 8 to 17. 561 of 798 windows of `ucu_eco2` and 505 of 741 of `ucu_b_eco2` are judged, some of them resting on release 1.3's draws where neither a window nor its neighbours changed. The three-quarter target was not met, and the last draws still added 9 to 15 windows each. The router moved neighbour nets to make way for the marker's wire (1 in A, 61 in B, three clock leaf nets among them); their layers are among the stepping's masks anyway, and timing, insertion and skew came out as release 1.3's. The register file's short ECO nets reach M5 to M7 in places; three attempts to hold them below M5 did not. Releases 1.0 to 1.3 were not signed off again, apart from release 1.3's slices in the release run; their layouts build byte for byte.
 - Release 1.3: all four levels ran every sign-off check with `--record` on the development build, and again with `--release` from a clean checkout, on the same files byte for byte (r11). B's netlists are held to A's by the second configurations' `frozen` checks. The spare report runs on every final DEF, and its self-test fails on a layout with every other group taken out. Decap cells are in no project check's timing or power, since the kit gives them no Liberty view; sign-off's `routing`, `drc` and `lvs` pass with them in place. DRC draws (seeds 2 to 8 on the slices, seeds 2 to 7 on the tops) passed; still unjudged: 45 of 140 windows of `ucu_slice_spare`, 34 of 126 of `ucu_slice_b_spare`, 399 of 798 of `ucu_spare` and 385 of 741 of `ucu_b_spare`; the tops' last seeds still added 15 to 35 windows each. No metal-only ECO with the spares was tried; that is the next release's work. Mutant survivors are as in release 1.1: 3, 11, 99 and 102 at the slices and 11, 19 and 92 at the tops, with 22 as well at the release bars.
 - Release 1.2: both grade levels ran every sign-off check with `--record` (r10). The top's first whole run failed two items (fixed) and its second was spoilt by a rebuild of the grade's sources while it ran; the third passed. A fresh clone built every level byte for byte and passed both levels with `--release` (r10). The grade's DRC was judged only by the whole runs' draws: 90 of 126 windows of `ucu_slice_b950` and 592 of 741 of `ucu_b950` are unjudged. The mean clock arrival at TT was not computed. Releases 1.0 and 1.1 were not signed off again; their configurations changed only by splitting included files, and their layouts build byte for byte.
@@ -162,4 +179,4 @@ The tools behind each step, with their versions, are listed in `tools/README.rst
 | `tests/` | Benches of the own checks (scan shift, four-state reset) |
 | `doc/` | The plan, the interface specification, the review table and integration notes |
 | `runs/` | Run table, run records, sign-off excerpts and layout pictures |
-| `eco/` | Release 1.1's RTL and testbench patches and the make rules of its ECO, release 1.2's RTL patch, and release 1.4's patches, change list and make rules |
+| `eco/` | Release 1.1's RTL and testbench patches and the make rules of its ECO, release 1.2's RTL patch, release 1.4's patches, change list and make rules (built at commit `03efb23`), and release 1.5's RTL patch |
