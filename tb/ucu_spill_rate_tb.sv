@@ -686,6 +686,16 @@ module ucu_spill_rate_tb;
     end
   endfunction
 
+  // Banks in a shuffled turn, a new turn once every bank has had one
+  function automatic int next_bank(ref int order [$]);
+    if (order.size() == 0) begin
+      for (int b = 0; b < BANKS; b++)
+        order.push_back(b);
+      shuffle_banks(order);
+    end
+    return order.pop_front();
+  endfunction
+
   // First edge at or after earliest whose number is phase modulo 4
   function automatic int aligned_edge(int earliest, int phase);
     int edge_number;
@@ -908,12 +918,7 @@ module ucu_spill_rate_tb;
       if (i % 4 == 3 && i != length - 1) begin
         key_list_t keys;
         int bank;
-        if (order.size() == 0) begin
-          for (int b = 0; b < BANKS; b++)
-            order.push_back(b);
-          shuffle_banks(order);
-        end
-        bank = order.pop_front();
+        bank = next_bank(order);
         keys = resident_hits(s, bank, 1, LANES - 1);
         keys.push_front(new_key(bank, resident_index[s][bank][0]));
         vectors.push_back(compose(keys, 1'b0));
@@ -1007,12 +1012,7 @@ module ucu_spill_rate_tb;
     for (int i = 2; i < length - 1; i++) begin
       key_list_t keys;
       int bank;
-      if (order.size() == 0) begin
-        for (int b = 0; b < BANKS; b++)
-          order.push_back(b);
-        shuffle_banks(order);
-      end
-      bank = order.pop_front();
+      bank = next_bank(order);
       keys = resident_hits(s, bank, 2, LANES - 1);
       keys.push_front(new_key(bank, resident_index[s][bank][below(2)]));
       vectors.push_back(compose(keys, 1'b0));
